@@ -4,8 +4,10 @@
 // step. It starts the round-1 detection once all preambles are stored, then
 // runs groups of up to LANES sorter entries (despread, cancel, report) while
 // the deadline test and the packet limit allow, and a second round when the
-// first one cancelled a burst. Its state machine runs on a gated clock that
-// the registered position tests, unit completions and answers wake.
+// first one cancelled a burst. A passing lane at an offset already reported in
+// the step is cancelled again but not reported or counted. Its state machine
+// runs on a gated clock that the registered position tests, unit completions
+// and answers wake.
 module sequencer #(
     parameter int LANES = 4
 ) (
@@ -73,6 +75,10 @@ module sequencer #(
     localparam logic [13:0] GROUP_LAST = 14'(8192 - (GROUP_TEST_CYCLES + 14) / 15);
     localparam logic [13:0] ROUND_LAST = 14'(8192 - (ROUND_TEST_CYCLES + 14) / 15);
     localparam logic [4:0]  PACKET_LIMIT = 5'(4 * LANES);
+
+    // A step can report up to 5 * LANES - 1 packets, but a group only starts
+    // below the limit, so only the first 4 * LANES - 1 offsets are ever compared
+    localparam int REPORTED_MAX = 4 * LANES - 1;
 
     typedef enum logic [3:0] {
         IDLE,
@@ -274,6 +280,63 @@ module sequencer #(
         end
     end
 
+    // Offsets reported in the step
+    // A reported offset is shifted in at entry 0. While the lanes run, the
+    // store rotates once around and its last entry is compared with every
+    // lane's offset. Only the newest step_packets entries are valid, so the
+    // store is empty at the start of a step. The offsets of one round's list
+    // are distinct, so a group only needs comparing with earlier groups.
+    logic [11:0]      reported_offset [REPORTED_MAX];
+    logic [4:0]       scan_index;
+    logic             scan_done;
+    logic             scan_valid;
+    logic             store_offset;
+    logic [LANES-1:0] repeated;
+    logic             pointer_repeated;
+    logic             pointer_reports;
+
+    assign scan_done = scan_index == 5'(REPORTED_MAX);
+    assign scan_valid = scan_index >= 5'(REPORTED_MAX) - step_packets;
+
+    always_comb begin
+        pointer_repeated = 1'b0;
+        for (int l = 0; l < LANES; l++) begin
+            if (pointer == 3'(l)) begin
+                pointer_repeated = repeated[l];
+            end
+        end
+    end
+
+    assign pointer_reports = pointer_passed && !pointer_repeated;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_index <= '0;
+            repeated <= '0;
+            for (int e = 0; e < REPORTED_MAX; e++) begin
+                reported_offset[e] <= '0;
+            end
+        end else begin
+            if (state == GROUP_CHECK) begin
+                scan_index <= '0;
+                repeated <= '0;
+            end else if (state == LANES_RUN && !scan_done) begin
+                scan_index <= scan_index + 5'd1;
+                for (int l = 0; l < LANES; l++) begin
+                    if (scan_valid && entry_offset[l] == reported_offset[REPORTED_MAX - 1]) begin
+                        repeated[l] <= 1'b1;
+                    end
+                end
+            end
+            if (store_offset || (state == LANES_RUN && !scan_done)) begin
+                reported_offset[0] <= store_offset ? pointer_offset : reported_offset[REPORTED_MAX - 1];
+                for (int e = 1; e < REPORTED_MAX; e++) begin
+                    reported_offset[e] <= reported_offset[e - 1];
+                end
+            end
+        end
+    end
+
     // Canceller span over the passing lanes
     logic [11:0] span_min;
     logic [11:0] span_max;
@@ -311,9 +374,10 @@ module sequencer #(
     logic        message_finish;
     logic        message_drop;
 
-    assign message_request = state == REPORT && pointer_passed && warm_count == 2'd3;
+    assign message_request = state == REPORT && pointer_reports && warm_count == 2'd3;
     assign message_drop = write_state == WRITE_IDLE && message_request && !msg_room;
     assign message_finish = message_drop || (write_state == WRITE_MESSAGE3 && msg_ready);
+    assign store_offset = state == REPORT && message_finish;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -491,7 +555,7 @@ module sequencer #(
                 end
                 LANES_RUN: begin
                     pointer <= '0;
-                    if (lanes_finished) begin
+                    if (lanes_finished && scan_done) begin
                         if (cut) begin
                             missed <= 1'b1;
                             state <= STEP_END;
@@ -526,9 +590,9 @@ module sequencer #(
                     end
                     if (!pointer_used) begin
                         state <= GROUP_CHECK;
-                    end else if (!pointer_passed || message_finish) begin
+                    end else if (!pointer_reports || message_finish) begin
                         pointer <= pointer + 3'd1;
-                        if (pointer_passed) begin
+                        if (pointer_reports) begin
                             step_packets <= step_packets + 5'd1;
                         end
                     end
@@ -592,7 +656,7 @@ module sequencer #(
     assign sort_pop = state == FILL && sort_top_valid && pointer < 3'(LANES);
     assign can_start = state == CANCEL_START;
 
-    assign lanes_need_clock = (|lane_start) || (|allocate) || lanes_finished;
+    assign lanes_need_clock = (|lane_start) || (|allocate) || lanes_finished || !scan_done;
     assign sequencer_active = (state != IDLE && state != DETECT && state != GROUP_WAIT && state != LANES_RUN && state != CANCEL)
                             || (state == LANES_RUN && lanes_need_clock)
                             || write_state != WRITE_IDLE;

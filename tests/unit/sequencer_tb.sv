@@ -4,7 +4,8 @@
 module sequencer_tb;
 
     parameter int LANES = 4;
-    parameter int STEPS = 13;
+    parameter int STEPS = 14;
+    parameter int SEED = 1;
 
     localparam int GROUP_MAX_CYCLES = (LANES <= 4) ? 3100 : 3800;
     localparam int FIFO_DEPTH = 40;
@@ -194,37 +195,82 @@ module sequencer_tb;
     bit          all_even [STEPS];
     bit          cluster [STEPS];
     int          lane_until [STEPS];
+    int          reuse_percent [STEPS];
+    bit          repeat_test [STEPS];
 
     function automatic int current_step();
         return int'(step_count);
     endfunction
 
+    // Round 2 takes some offsets of round 1 again, exactly or one sample
+    // off. The scripted repeat step leads with a whole group of repeats and
+    // then alternates new offsets and repeats, so that counting a repeat as a
+    // packet would end the step early at the packet limit. One round-1 entry
+    // fails and comes back in round 2's second group, where it must be
+    // reported.
+    function automatic int fresh_offset(input int step, input int round, input int n,
+                                        input int first_offsets [int], input int used_offsets [int]);
+        int offset;
+        int pick;
+        bit reuse;
+        pick = (round_entries[0].size() > 0) ? $urandom_range(round_entries[0].size() - 1) : 0;
+        reuse = round == 1 && round_entries[0].size() > 0 && $urandom_range(99) < reuse_percent[step];
+        offset = cluster[step] ? $urandom_range(40) : $urandom_range(4095);
+        if (repeat_test[step] && round == 1) begin
+            pick = round_entries[0][n % round_entries[0].size()].offset + (n % 2 == 0 ? 1 : -1);
+            if (pick >= 0 && !first_offsets.exists(pick) && !used_offsets.exists(pick)) begin
+                offset = pick;
+            end
+        end else if (reuse) begin
+            offset = round_entries[0][pick].offset;
+            if ($urandom_range(3) == 0) begin
+                offset = (offset == 0) ? 1 : (offset == 4095) ? 4094 : offset + (($urandom_range(1) == 0) ? 1 : -1);
+            end
+        end
+        if (all_even[step]) begin
+            offset = offset & ~1;
+        end
+        return offset;
+    endfunction
+
     function automatic void build_round(input int step, input int round);
         int used_offsets [int];
+        int first_offsets [int];
         int count;
         int power;
+        int repeats;
+        foreach (round_entries[0][n]) begin
+            first_offsets[round_entries[0][n].offset] = 1;
+        end
         round_entries[round] = {};
         count = entry_count[step][round];
         power = 'hF00000;
+        repeats = 0;
         for (int n = 0; n < count; n++) begin
             entry_t entry;
             int offset;
-            do begin
-                offset = cluster[step] ? $urandom_range(40) : $urandom_range(4095);
-                if (all_even[step]) begin
-                    offset = offset & ~1;
-                end
-            end while (used_offsets.exists(offset));
+            if (repeat_test[step] && round == 1 && (n < LANES || (n - LANES) % 2 == 1)) begin
+                offset = round_entries[0][repeats].offset;
+                repeats++;
+            end else begin
+                do begin
+                    offset = fresh_offset(step, round, n, first_offsets, used_offsets);
+                end while (used_offsets.exists(offset) || (repeat_test[step] && round == 1 && first_offsets.exists(offset)));
+            end
             used_offsets[offset] = 1;
             power = power - 1 - $urandom_range(20000);
             entry.offset = offset;
             entry.power = power;
             entry.pass = ($urandom_range(99) < pass_percent[step]);
+            if (repeat_test[step] && round == 0 && n == LANES + 1) begin
+                entry.pass = 1'b0;
+            end
             round_entries[round].push_back(entry);
         end
     endfunction
 
     initial begin
+        void'($urandom(SEED));
         for (int s = 0; s < STEPS; s++) begin
             lane_cycles[s] = 660 + $urandom_range(40);
             cancel_extra[s] = 12;
@@ -234,6 +280,8 @@ module sequencer_tb;
             pass_percent[s] = 75;
             cluster[s] = 1'b0;
             lane_until[s] = 0;
+            reuse_percent[s] = 40;
+            repeat_test[s] = 1'b0;
             entry_count[s][0] = $urandom_range(16);
             entry_count[s][1] = $urandom_range(12);
         end
@@ -285,6 +333,12 @@ module sequencer_tb;
         pass_percent[9] = 100;
         lane_until[9] = 8192 - (4700 + GROUP_MAX_CYCLES + 240) / 15 - 56;
         lane_until[11] = 8192 - (GROUP_MAX_CYCLES + 240) / 15 - 45;
+        // repeats in round 2 that would reach the packet limit if counted
+        repeat_test[13] = 1'b1;
+        cluster[13] = 1'b1;
+        entry_count[13][0] = (3 * LANES < 16) ? 3 * LANES : 16;
+        entry_count[13][1] = 16;
+        pass_percent[13] = 100;
     end
 
     always @(posedge clk_core) begin
@@ -298,6 +352,9 @@ module sequencer_tb;
     int  group_powers [LANES];
     bit  group_pass [LANES];
     int  step_passes = 0;
+    int  step_repeats = 0;
+    int  step_reported [int];
+    int  first_failed [int];
     bit  step_cancelled = 1'b0;
     int  expect_misses = 0;
     bit  detect_busy = 1'b0;
@@ -313,6 +370,13 @@ module sequencer_tb;
     int  window_starts = 0;
     int  round2_refused = 0;
     int  round2_late = 0;
+    int  repeats_seen = 0;
+    int  repeat_groups = 0;
+    int  neighbours_reported = 0;
+    int  found_again = 0;
+    int  limit_past_repeats = 0;
+    int  expect_crc_fails = 0;
+    bit  group_cancel_seen = 1'b0;
     longint due_cycle = -1;
 
     function automatic int position_of(input logic [31:0] count);
@@ -512,15 +576,36 @@ module sequencer_tb;
             if (round_now == 0) begin
                 step_cancelled = 1'b1;
             end
-            for (int l = 0; l < group_lanes; l++) begin
-                if (lane_crc_ok[l]) begin
-                    message_t m;
-                    m.words[0] = {4'h1, 1'(round_now), 3'(l), 12'(current_step()), 12'(group_offsets[l])};
-                    m.words[1] = lane_payload[l * 48 + 16 +: 32];
-                    m.words[2] = {lane_payload[l * 48 +: 16], lane_crc_field[l * 16 +: 16]};
-                    m.words[3] = {8'h00, 24'(group_powers[l])};
-                    expected_messages.push_back(m);
-                    step_passes++;
+            group_cancel_seen = 1'b1;
+            begin
+                int group_repeats;
+                group_repeats = 0;
+                for (int l = 0; l < group_lanes; l++) begin
+                    if (lane_crc_ok[l] && step_reported.exists(group_offsets[l])) begin
+                        step_repeats++;
+                        repeats_seen++;
+                        group_repeats++;
+                    end else if (lane_crc_ok[l]) begin
+                        message_t m;
+                        m.words[0] = {4'h1, 1'(round_now), 3'(l), 12'(current_step()), 12'(group_offsets[l])};
+                        m.words[1] = lane_payload[l * 48 + 16 +: 32];
+                        m.words[2] = {lane_payload[l * 48 +: 16], lane_crc_field[l * 16 +: 16]};
+                        m.words[3] = {8'h00, 24'(group_powers[l])};
+                        expected_messages.push_back(m);
+                        if (step_reported.exists(group_offsets[l] - 1) || step_reported.exists(group_offsets[l] + 1)) begin
+                            neighbours_reported++;
+                        end
+                        if (round_now == 1 && first_failed.exists(group_offsets[l])) begin
+                            found_again++;
+                        end
+                        step_reported[group_offsets[l]] = 1;
+                        step_passes++;
+                    end else if (round_now == 0) begin
+                        first_failed[group_offsets[l]] = 1;
+                    end
+                end
+                if (group_repeats == group_lanes) begin
+                    repeat_groups++;
                 end
             end
             cancel_busy = 1'b1;
@@ -656,6 +741,9 @@ module sequencer_tb;
             if (int'(step_count) != last_step) begin
                 last_step = int'(step_count);
                 step_passes = 0;
+                step_repeats = 0;
+                step_reported.delete();
+                first_failed.delete();
                 step_cancelled = 1'b0;
             end
             if ((state_name == "IDLE" && enable && position_of(sample_count) >= 4608)
@@ -698,6 +786,9 @@ module sequencer_tb;
                     end
                 end else if (sort_top_valid) begin
                     expect_true(state_name == "FILL", "group not started");
+                    if (step_passes + step_repeats >= 4 * LANES) begin
+                        limit_past_repeats++;
+                    end
                     if (left * 15 < GROUP_MAX_CYCLES + 240 + 180) begin
                         window_starts++;
                     end
@@ -717,6 +808,18 @@ module sequencer_tb;
             if ((previous_state == "DETECT" || previous_state == "LANES_RUN") && state_name == "STEP_END") begin
                 expect_true(position >= 8704, "step cut early");
                 expect_misses++;
+            end
+            if (previous_state != "REPORT" && state_name == "REPORT") begin
+                bit any_pass;
+                any_pass = 1'b0;
+                for (int l = 0; l < group_lanes; l++) begin
+                    if (!lane_crc_ok[l]) begin
+                        expect_crc_fails++;
+                    end
+                    any_pass = any_pass || lane_crc_ok[l];
+                end
+                expect_true(group_cancel_seen == any_pass, "group with a passing lane not cancelled");
+                group_cancel_seen = 1'b0;
             end
             if (previous_state == "LANES_RUN" && state_name != "LANES_RUN") begin
                 for (int l = 0; l < LANES; l++) begin
@@ -748,6 +851,12 @@ module sequencer_tb;
         expect_true(int'(packets_ok) == messages_seen + messages_dropped_seen, "PACKETS_OK count");
         expect_true(int'(msg_dropped) == messages_dropped_seen, "MSG_DROPPED count");
         expect_true(int'(deadline_miss) == expect_misses, "DEADLINE_MISS count");
+        expect_true(int'(crc_fail) == expect_crc_fails, "CRC_FAIL count");
+        expect_true(repeats_seen > 0, "no repeated offset passed");
+        expect_true(repeat_groups > 0, "no group of repeats only");
+        expect_true(neighbours_reported > 0, "no offset next to a reported one was reported");
+        expect_true(found_again > 0, "no round-1 failure reported in round 2");
+        expect_true(limit_past_repeats > 0, "repeats never reached the packet limit");
         expect_true(expect_misses > 0, "no deadline miss exercised");
         expect_true(deadline_stops > 0, "deadline test never stopped a step");
         expect_true(window_stops > 0, "no group decision inside the deadline margin");
@@ -762,9 +871,11 @@ module sequencer_tb;
         if (LANES > 4) begin
             expect_true(lanes_waited > 0, "no lane waited for a slot");
         end
-        $display("sequencer LANES=%0d: %0d steps, %0d groups, %0d round-2 detections, %0d messages, %0d dropped, %0d answers, %0d deadline stops (%0d in the margin, %0d starts just above it), %0d limit stops, %0d deadline misses, CRC fails %0d",
-                 LANES, steps_started, groups_started, rounds2_started, messages_seen, messages_dropped_seen,
+        $display("sequencer LANES=%0d SEED=%0d: %0d steps, %0d groups, %0d round-2 detections, %0d messages, %0d dropped, %0d answers, %0d deadline stops (%0d in the margin, %0d starts just above it), %0d limit stops, %0d deadline misses, CRC fails %0d",
+                 LANES, SEED, steps_started, groups_started, rounds2_started, messages_seen, messages_dropped_seen,
                  answers_seen, deadline_stops, window_stops, window_starts, limit_stops, expect_misses, crc_fail);
+        $display("sequencer repeats: %0d repeated lanes (%0d groups of repeats only), %0d reported next to a reported offset, %0d found again in round 2, %0d groups started past the limit counting repeats",
+                 repeats_seen, repeat_groups, neighbours_reported, found_again, limit_past_repeats);
         $display("sequencer: %0d passed, %0d failed", checks - errors, errors);
         if (errors != 0) begin
             $fatal(1, "sequencer testbench failed");
