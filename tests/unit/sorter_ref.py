@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bit-true model of the candidate sorter, and the case generator for sorter_tb.
+"""Case generator for sorter_tb, with the expected lists from the sorter of the reference model.
 
 Usage: sorter_ref.py OUTDIR [SEED]   (writes sort_cases.txt)
 """
@@ -8,215 +8,267 @@ import sys
 
 import numpy as np
 
-LIST_SIZE = 16
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
+sys.path.insert(0, os.path.join(ROOT, "model"))
 
+import kinsale_model as model  # noqa: E402
 
-def overlap(m):
-    if m < 0:
-        return 16 + m
-    if m <= 64:
-        return 16
-    return 80 - m
-
-
-def echo_shift(m):
-    ov = overlap(m)
-    if ov >= 12:
-        return 0
-    if ov >= 8:
-        return 1
-    if ov >= 6:
-        return 2
-    if ov >= 4:
-        return 3
-    return {3: 4, 2: 5, 1: 7}[ov]
-
-
-def rank(entry):
-    offset, power = entry
-    return (-power, offset)
-
-
-def is_echo(strong, weak):
-    d = weak[0] - strong[0]
-    if d % 32 not in (0, 1):
-        return False
-    m = d // 32
-    if m == 0 or m < -15 or m > 79:
-        return False
-    return weak[1] <= (strong[1] >> echo_shift(m))
+CHIP_CASES = ("quarter", "workload", "worst")
 
 
 class Sorter:
+    """The model's sorter with the rule set of the chip (the defaults of Config)."""
+
     def __init__(self):
-        self.clear()
+        config = model.Config()
+        self.model = model.Sorter(config.echo_rule, config.power_bound, config.sidelobe_rule,
+                                  config.pair_rule)
 
     def clear(self):
-        self.entries = []
-        self.power_before = None
+        self.model.clear()
 
     def add(self, offset, power):
-        if offset == -1:
-            self.power_before = power
-            return
-        new = (offset, power)
-
-        # merge with the stronger neighbour, then treat the pair as the candidate
-        neighbours = [e for e in self.entries if e[0] in (offset - 1, offset + 1)]
-        if neighbours:
-            best = min(neighbours, key=rank)
-            self.entries.remove(best)
-            new = (min(offset, best[0]), max(power, best[1]))
-
-        # echo rule both ways; a dropped candidate removes nothing
-        weaker = []
-        for entry in self.entries:
-            if rank(entry) < rank(new):
-                if is_echo(entry, new):
-                    return
-            elif is_echo(new, entry):
-                weaker.append(entry)
-        for entry in weaker:
-            self.entries.remove(entry)
-
-        self.entries.append(new)
-        self.entries.sort(key=rank)
-        del self.entries[LIST_SIZE:]
+        self.model.push(offset, power)
 
     def finish(self):
-        if self.power_before is not None:
-            self.entries = [e for e in self.entries
-                            if not (e[0] == 0 and self.power_before >= e[1])]
+        self.model.finish()
 
     def pop(self):
-        return self.entries.pop(0)
+        return self.model.pop()
+
+    @property
+    def entries(self):
+        return self.model.entries()
 
 
 # Cases for sorter_tb: a list of operations
 #   K            clear
 #   C o p        candidate
 #   F            finish
-#   P n          pop n entries (the bench checks count and each top)
+#   P n          pop n entries (the bench checks count and each top); without
+#                a finish before it, the unpaired entries are popped as well
 #   G gap        idle cycles between candidates (0 = back to back)
 
-def echo_cases(rng):
+def burst(offset, power, rng):
+    """Both copies of a burst, the first at offset and its partner one sample
+    after or before, with a power near the given one."""
+    partner = offset + (1 if rng.random() < 0.7 else -1)
+    second = max(0, power - int(rng.integers(0, max(2, power // 8))))
+    copies = [(offset, power), (partner, second)]
+    if rng.random() < 0.5:
+        copies.reverse()
+    return copies
+
+
+def pass_order(candidates, rng):
+    """Even offsets first, then odd, each in ascending order as the detector
+    sends them, or a random order."""
+    if rng.random() < 0.6:
+        return sorted(candidates, key=lambda c: (c[0] % 2, c[0]))
+    order = list(candidates)
+    rng.shuffle(order)
+    return order
+
+
+def fillers(rng, count):
+    return [copy for _ in range(count)
+            for copy in burst(int(rng.integers(2, 4090)), int(rng.integers(1 << 10, 1 << 22)), rng)]
+
+
+def emit(ops, candidates, rng):
+    """Candidates in pass order or shuffled; an offset comes once a round, as from the detector."""
+    seen = set()
+    for offset, power in pass_order(candidates, rng):
+        if -1 <= offset <= 4095 and offset not in seen:
+            seen.add(offset)
+            ops.append(("C", offset, min(max(power, 0), (1 << 24) - 1)))
+
+
+def close_round(ops, rng, finish_share=0.8):
+    if rng.random() < finish_share:
+        ops.append(("F",))
+    ops.append(("P", 17))
+
+
+def bound_cases(rng):
+    """A weak burst at distance 32 m + r from a strong one, at the power bound
+    and one above it, on and off the grid, inside and just outside the window."""
     ops = []
-    for m in (1, 64, 70, 79, -3, -15, 65, 72, 77):
-        e = echo_shift(m)
-        for odd in (0, 1):
-            for strong_first in (True, False):
-                for margin in (0, 1):
-                    s0 = 1200 if m > 0 else 2500
-                    strong = (s0, int(rng.integers(1 << 20, 1 << 23)))
-                    weak = (s0 + 32 * m + odd, (strong[1] >> e) + margin)
-                    spots = [o for o in np.arange(10, 4000, 7)
-                             if abs(o - strong[0]) > 2 and abs(o - weak[0]) > 2]
-                    filler = [(int(o), int(rng.integers(1000, 1 << 18)))
-                              for o in rng.choice(spots, 5, replace=False)]
-                    ops.append(("K",))
-                    ops.append(("G", int(rng.integers(0, 3))))
-                    order = [strong, weak] if strong_first else [weak, strong]
-                    for o, p in filler[:3] + order + filler[3:]:
-                        ops.append(("C", o, p))
-                    ops.append(("F",))
-                    ops.append(("P", 17))
+    symbols = (-16, -15, -12, -9, -4, -2, -1, 0, 1, 2, 40, 64, 65, 68, 72, 76, 78, 79, 80)
+    residues = (0, 1, 2, 3, 4, 8, 12, 16, 20, 24, 28, 30, 31)
+    for m in symbols:
+        for r in residues:
+            for margin in (0, 1):
+                distance = 32 * m + r
+                strong_offset = int(rng.integers(600, 1400)) if distance >= 0 else int(rng.integers(2600, 3500))
+                weak_offset = strong_offset + distance
+                if abs(distance) < 3 or not 0 <= weak_offset <= 4094:
+                    continue
+                strong_power = int(rng.integers(1 << 18, 1 << 24))
+                shift = model.echo_bound_shift(distance)
+                bound = strong_power >> (shift if shift is not None else int(rng.integers(0, 11)))
+                weak_power = bound + margin
+                weak = [(weak_offset, weak_power), (weak_offset + 1, weak_power - int(rng.integers(0, 3)))]
+                candidates = burst(strong_offset, strong_power, rng) + weak + fillers(rng, 2)
+                ops.append(("K",))
+                ops.append(("G", int(rng.integers(0, 3))))
+                emit(ops, candidates, rng)
+                close_round(ops, rng)
     return ops
 
 
-def merge_boundary_cases(rng):
+def pair_cases(rng):
+    """Lone copies, copies in either order, both neighbours of a candidate, and
+    the offsets -1, 0, 1, 4094 and 4095."""
     ops = []
-    # neighbour pairs in both orders and both neighbours present
-    for trial in range(12):
+    for trial in range(80):
         ops.append(("K",))
         ops.append(("G", trial % 3))
-        used = set()
-        for _ in range(6):
-            o = int(rng.integers(100, 3900))
-            if any(abs(o - u) < 70 for u in used):
+        candidates = []
+        used = []
+        for _ in range(5):
+            offset = int(rng.integers(10, 4080))
+            if any(abs(offset - u) < 80 for u in used):
                 continue
-            used.add(o)
-            kind = int(rng.integers(0, 3))
-            pa, pb, pc = (int(x) for x in rng.integers(1 << 10, 1 << 22, 3))
-            if trial % 4 == 0:
-                pb = pa
+            used.append(offset)
+            power = int(rng.integers(1 << 12, 1 << 22))
+            kind = int(rng.integers(0, 6))
             if kind == 0:
-                ops += [("C", o, pa), ("C", o + 1, pb)]
+                candidates.append((offset, power))
             elif kind == 1:
-                ops += [("C", o + 1, pa), ("C", o, pb)]
+                candidates.append((offset | 1, power))
+            elif kind == 2:
+                candidates += [(offset - 1, power), (offset + 1, power if trial % 4 == 0 else power // 2),
+                               (offset, power + int(rng.integers(-5, 5)))]
+            elif kind == 3:
+                candidates += [(offset | 1, power), (offset & ~1, power)]
             else:
-                ops += [("C", o - 1, pa), ("C", o + 1, pb), ("C", o, pc)]
-        ops.append(("F",))
-        ops.append(("P", 17))
-    # boundary: power at -1 against the entry at 0, merged 0/1, no -1 at all
-    for trial in range(10):
-        ops.append(("K",))
-        p0 = int(rng.integers(5000, 1 << 22))
-        pm1 = p0 + (0, -1, 1, 0, 5, -5, 0, 0, 1, 0)[trial]
-        ops.append(("C", 0, p0))
-        ops.append(("C", 300, int(rng.integers(1000, 1 << 22))))
-        if trial in (6, 7):
-            ops.append(("C", 1, p0 + (3 if trial == 6 else -3)))
-        if trial != 9:
-            ops.append(("C", -1, pm1))
-        if trial == 8:
-            ops.append(("C", 2, p0 - 7))
-        ops.append(("C", 4095, int(rng.integers(1000, 1 << 22))))
-        ops.append(("F",))
-        ops.append(("P", 17))
+                candidates += burst(offset, power, rng)
+        edge = trial % 8
+        power = int(rng.integers(5000, 1 << 22))
+        if edge == 0:
+            candidates += [(0, power), (1, power - 3), (-1, power)]
+        elif edge == 1:
+            candidates += [(0, power), (1, power + 7), (-1, power + 6)]
+        elif edge == 2:
+            candidates += [(0, power), (-1, power - 1), (1, power - 2)]
+        elif edge == 3:
+            candidates += [(0, power), (-1, power + 1)]
+        elif edge == 4:
+            candidates += [(4095, power)]
+        elif edge == 5:
+            candidates += [(4094, power), (4095, power - 9)]
+        elif edge == 6:
+            candidates += [(0, 0), (1, 0)]
+        else:
+            candidates += [(-1, power), (1, power), (2, power - 1), (4093, power), (4095, power >> 4)]
+        emit(ops, candidates, rng)
+        close_round(ops, rng, 0.7)
     return ops
 
 
 def full_cases(rng):
     ops = []
-    for trial in range(6):
+    for trial in range(8):
         ops.append(("K",))
         ops.append(("G", trial % 2))
-        offsets = rng.choice(np.arange(0, 4096, 5), 40, replace=False)
-        for k, o in enumerate(offsets):
+        starts = rng.choice(np.arange(4, 4090, 7), 30, replace=False)
+        candidates = []
+        for k, offset in enumerate(starts):
             if trial == 2:
-                p = 1 << 20
+                power = 1 << 20
             elif trial == 3:
-                p = 5000000 - 1000 * k
+                power = 5000000 - 1000 * k
             else:
-                p = int(rng.integers(1000, 1 << 23))
-            ops.append(("C", int(o), p))
-        ops.append(("F",))
-        ops.append(("P", int(rng.integers(3, 17))))
+                power = int(rng.integers(1000, 1 << 23))
+            candidates += burst(int(offset), power, rng)
+        emit(ops, candidates, rng)
+        close_round(ops, rng)
     return ops
 
 
 def random_cases(rng, rounds):
+    """Bursts, echoes and sidelobes around a few centres, and lone copies."""
     ops = []
     for trial in range(rounds):
         ops.append(("K",))
         ops.append(("G", int(rng.integers(0, 4))))
-        count = int(rng.integers(1, 60))
-        centre = rng.integers(0, 4096, 4)
-        offsets = set()
-        while len(offsets) < count:
-            if rng.random() < 0.6:
-                c = int(rng.choice(centre))
-                o = c + 32 * int(rng.integers(-16, 81)) + int(rng.integers(-1, 3))
+        centres = rng.integers(0, 4096, 4)
+        peaks = {int(c): int(rng.integers(1 << 16, 1 << 24)) for c in centres}
+        candidates = []
+        for _ in range(int(rng.integers(1, 50))):
+            centre = int(rng.choice(centres))
+            kind = rng.random()
+            if kind < 0.5:
+                offset = centre + 32 * int(rng.integers(-16, 81)) + int(rng.integers(-1, 3))
+            elif kind < 0.8:
+                offset = centre + int(rng.integers(-40, 41))
             else:
-                o = int(rng.integers(-1, 4096))
-            if -1 <= o <= 4095:
-                offsets.add(o)
-        offsets = sorted(offsets, key=lambda o: (o % 2, o)) if trial % 2 else list(offsets)
-        if trial % 2 == 0:
-            rng.shuffle(offsets)
-        for o in offsets:
+                offset = int(rng.integers(-1, 4096))
             if rng.random() < 0.1:
-                p = int(rng.integers(0, 8))
+                power = int(rng.integers(0, 8))
             else:
-                p = int(rng.integers(0, 1 << int(rng.integers(4, 24))))
-            ops.append(("C", int(o), p))
-        ops.append(("F",))
-        ops.append(("P", int(rng.integers(0, 18))))
+                power = peaks[centre] >> int(rng.integers(0, 14))
+            candidates += burst(offset, power, rng) if rng.random() < 0.6 else [(offset, power)]
+        emit(ops, candidates, rng)
+        close_round(ops, rng, 0.85)
+    return ops
+
+
+def read_samples(path):
+    words = np.array([int(line, 16) for line in open(path) if not line.startswith("//")], dtype=np.int64)
+    adc_i = (words >> 10) & 0x3FF
+    adc_q = words & 0x3FF
+    return adc_i - ((adc_i & 0x200) << 1), adc_q - ((adc_q & 0x200) << 1)
+
+
+def chip_rounds(name):
+    """The detector's candidates of every round of a chip case, in arrival order."""
+    folder = os.path.join(ROOT, "tests", "cases")
+    lanes = 4
+    for line in open(os.path.join(folder, name + ".expected")):
+        if line.startswith("// lanes:"):
+            lanes = int(line.split(":")[1])
+    rounds = []
+    detect = model.detect
+
+    def recorded(*args):
+        candidates = detect(*args)
+        rounds.append(candidates)
+        return candidates
+
+    model.detect = recorded
+    try:
+        results = model.Receiver(model.Config(lanes=lanes)).run(*read_samples(os.path.join(folder, name + ".samples")))
+    finally:
+        model.detect = detect
+    lists = [entries for result in results for entries in result.lists]
+    assert len(lists) == len(rounds)
+    return rounds, lists
+
+
+def chip_cases():
+    ops = []
+    for name in CHIP_CASES:
+        rounds, lists = chip_rounds(name)
+        for candidates, entries in zip(rounds, lists):
+            sorter = Sorter()
+            for offset, power in candidates:
+                sorter.add(offset, power)
+            sorter.finish()
+            assert sorter.entries == entries
+            ops.append(("K",))
+            ops.append(("G", 0))
+            ops += [("C", offset, power) for offset, power in candidates]
+            ops.append(("F",))
+            ops.append(("P", 17))
+        print("%-9s rounds %2d, candidates %5d, entries %3d" % (
+            name, len(rounds), sum(len(c) for c in rounds), sum(len(e) for e in lists)))
     return ops
 
 
 def run_ops(ops):
-    """Expected values: for each P, the count after finish and the popped entries."""
+    """Expected values: for each P, the count before it and the popped entries."""
     sorter = Sorter()
     expected = []
     for op in ops:
@@ -227,8 +279,10 @@ def run_ops(ops):
         elif op[0] == "F":
             sorter.finish()
         elif op[0] == "P":
-            expected.append((len(sorter.entries), list(sorter.entries[:op[1]])))
-            del sorter.entries[:op[1]]
+            entries = sorter.entries
+            expected.append((len(entries), entries[:op[1]]))
+            for _ in entries[:op[1]]:
+                sorter.pop()
     return expected
 
 
@@ -240,8 +294,8 @@ def write_ops(path, ops):
             if op[0] == "P":
                 count, popped = next(expected)
                 out.write("P %d %d\n" % (op[1], count))
-                for o, p in popped:
-                    out.write("E %d %d\n" % (o, p))
+                for offset, power in popped:
+                    out.write("E %d %d\n" % (offset, power))
             else:
                 out.write(" ".join(str(x) for x in op) + "\n")
         out.write("X\n")
@@ -251,9 +305,10 @@ def main():
     outdir = sys.argv[1]
     os.makedirs(outdir, exist_ok=True)
     rng = np.random.default_rng(int(sys.argv[2]) if len(sys.argv) > 2 else 7)
-    ops = echo_cases(rng) + merge_boundary_cases(rng) + full_cases(rng) + random_cases(rng, 300)
+    ops = bound_cases(rng) + pair_cases(rng) + full_cases(rng) + random_cases(rng, 300) + chip_cases()
     write_ops(os.path.join(outdir, "sort_cases.txt"), ops)
-    print("sorter operations %d, candidates %d" % (len(ops), sum(1 for op in ops if op[0] == "C")))
+    print("sorter operations %d, candidates %d, entries popped %d" % (
+        len(ops), sum(1 for op in ops if op[0] == "C"), sum(len(p) for _, p in run_ops(ops))))
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-// Sorter testbench: replays the operations from sorter_ref.py and checks every popped entry
+// Sorter testbench: replays the operations from sorter_ref.py and checks the count and every popped entry
 module sorter_tb;
 
     logic        clk = 1'b0;
@@ -16,20 +16,23 @@ module sorter_tb;
     logic [23:0] top_power;
     logic        top_valid;
     logic        en_sorter;
+    logic        settle = 1'b0;
 
     int          passed = 0;
     int          failed = 0;
     int          candidates = 0;
+    int          line_number = 0;
     longint      busy_cycles = 0;
 
     localparam real PERIOD_NS = 8.68;
 
     always #(PERIOD_NS / 2.0) clk = ~clk;
 
-    // the unit clock gate, as in clk_rst
+    // The unit clock gate, as in clk_rst. The bench adds one cycle of clock
+    // when it reads the list without a finish, which would otherwise give it.
     clock_gate u_cg_sorter (
         .clk         (clk),
-        .enable      (en_sorter),
+        .enable      (en_sorter || settle),
         .test_enable (1'b0),
         .gclk        (gclk_sorter)
     );
@@ -63,7 +66,7 @@ module sorter_tb;
             passed++;
         end else begin
             failed++;
-            $display("sorter_tb: MISMATCH at %0t: %s", $time, what);
+            $display("sorter_tb: MISMATCH at %0t, case line %0d: %s", $time, line_number, what);
         end
     endtask
 
@@ -98,6 +101,7 @@ module sorter_tb;
         int    remaining;
         int    offset;
         int    power;
+        bit    finished;
 
         if (!$value$plusargs("cases=%s", path)) begin
             path = "build/detsort/vec/sort_cases.txt";
@@ -113,8 +117,10 @@ module sorter_tb;
         repeat (2) @(negedge clk);
         check(count == 5'd0 && !top_valid && cand_ready, "state after reset");
         gap = 0;
+        finished = 1'b0;
 
         while ($fgets(line, fd) != 0) begin
+            line_number++;
             if (line.len() == 0 || line[0] == "#") begin
                 continue;
             end
@@ -122,6 +128,7 @@ module sorter_tb;
             case (kind)
                 "K": begin
                     pulse(clear);
+                    finished = 1'b0;
                 end
                 "G": begin
                     gap = a;
@@ -134,8 +141,15 @@ module sorter_tb;
                         @(negedge clk);
                     end
                     pulse(finish);
+                    finished = 1'b1;
                 end
                 "P": begin
+                    if (!finished) begin
+                        while (!cand_ready) begin
+                            @(negedge clk);
+                        end
+                        pulse(settle);
+                    end
                     expected_count = b;
                     remaining = a;
                     check(count == 5'(expected_count), $sformatf("count %0d, expected %0d", count, expected_count));
