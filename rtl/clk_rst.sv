@@ -121,16 +121,24 @@ module clk_rst #(
     end
 
     // Unit clock gates
+    // Every gate is held open while the core is in reset, so that each gated
+    // register also takes its reset value at a clock edge. In simulation a
+    // reset pad that is low from the start gives no falling edge, and the
+    // registers behind a closed gate would keep their initial values.
+    logic core_in_reset;
+
+    assign core_in_reset = ~rst_core_n;
+
     clock_gate u_cg_detector (
         .clk         (clk_core),
-        .enable      (en_detector),
+        .enable      (en_detector | core_in_reset),
         .test_enable (scan_en),
         .gclk        (gclk_detector)
     );
 
     clock_gate u_cg_sorter (
         .clk         (clk_core),
-        .enable      (en_sorter),
+        .enable      (en_sorter | core_in_reset),
         .test_enable (scan_en),
         .gclk        (gclk_sorter)
     );
@@ -138,7 +146,7 @@ module clk_rst #(
     for (genvar l = 0; l < LANES; l++) begin : g_cg_lane
         clock_gate u_cg_lane (
             .clk         (clk_core),
-            .enable      (en_lane[l]),
+            .enable      (en_lane[l] | core_in_reset),
             .test_enable (scan_en),
             .gclk        (gclk_lane[l])
         );
@@ -146,42 +154,42 @@ module clk_rst #(
 
     clock_gate u_cg_canceller (
         .clk         (clk_core),
-        .enable      (en_canceller),
+        .enable      (en_canceller | core_in_reset),
         .test_enable (scan_en),
         .gclk        (gclk_canceller)
     );
 
     clock_gate u_cg_sequencer (
         .clk         (clk_core),
-        .enable      (en_sequencer),
+        .enable      (en_sequencer | core_in_reset),
         .test_enable (scan_en),
         .gclk        (gclk_sequencer)
     );
 
     clock_gate u_cg_config (
         .clk         (clk_core),
-        .enable      (en_config),
+        .enable      (en_config | core_in_reset),
         .test_enable (scan_en),
         .gclk        (gclk_config)
     );
 
     clock_gate u_cg_adc_pack (
         .clk         (clk_core),
-        .enable      (en_adc_pack),
+        .enable      (en_adc_pack | core_in_reset),
         .test_enable (scan_en),
         .gclk        (gclk_adc_pack)
     );
 
     clock_gate u_cg_fifo_wr (
         .clk         (clk_core),
-        .enable      (en_fifo_wr),
+        .enable      (en_fifo_wr | core_in_reset),
         .test_enable (scan_en),
         .gclk        (gclk_fifo_wr)
     );
 
     clock_gate u_cg_mbist (
         .clk         (clk_core),
-        .enable      (en_mbist),
+        .enable      (en_mbist | core_in_reset),
         .test_enable (scan_en),
         .gclk        (gclk_mbist)
     );

@@ -144,9 +144,18 @@ module kinsale_core #(
     logic [31:0] msg_dropped;
     logic [31:0] deadline_miss;
     logic [15:0] step_count;
+    logic [15:0] steps_begun;
     logic        busy;
     logic        in_round2;
     logic [7:0]  link_out_data;
+
+    // Outputs the core leaves open (the detector and sorter drive their own
+    // clock enables)
+    logic        detector_busy_unused;
+    logic [4:0]  sorter_count_unused;
+    logic        msg_last_unused;
+    logic        sequencer_en_detector_unused;
+    logic        sequencer_en_sorter_unused;
 
     // Memory BIST
     logic [7:0]  bank_bist_en;
@@ -168,6 +177,10 @@ module kinsale_core #(
     // after a host reset.
     assign en_fifo_wr = en_fifo_message | en_fifo_clear;
     assign msg_room   = (fifo_room >= 9'd4);
+
+    // STATUS counts the steps begun, which are the finished steps the
+    // sequencer counts plus the one it is working on.
+    assign steps_begun = step_count + {15'd0, busy};
 
     clk_rst #(
         .LANES (LANES)
@@ -276,7 +289,7 @@ module kinsale_core #(
         .scan_en           (scan_en),
         .start             (det_start),
         .step_base         (det_step_base),
-        .busy              (),
+        .busy              (detector_busy_unused),
         .done              (det_done),
         .det_shift         (det_shift),
         .det_threshold     (det_threshold),
@@ -302,7 +315,7 @@ module kinsale_core #(
         .cand_power  (cand_power),
         .cand_ready  (cand_ready),
         .finish      (sort_finish),
-        .count       (),
+        .count       (sorter_count_unused),
         .pop         (sort_pop),
         .top_offset  (sort_top_offset),
         .top_power   (sort_top_power),
@@ -387,7 +400,7 @@ module kinsale_core #(
         .can_done            (can_done),
         .msg_valid           (msg_valid),
         .msg_word            (msg_word),
-        .msg_last            (),
+        .msg_last            (msg_last_unused),
         .msg_ready           (msg_ready),
         .msg_room            (msg_room),
         .ans_valid           (ans_valid),
@@ -401,8 +414,8 @@ module kinsale_core #(
         .step_count          (step_count),
         .busy                (busy),
         .in_round2           (in_round2),
-        .en_detector         (),
-        .en_sorter           (),
+        .en_detector         (sequencer_en_detector_unused),
+        .en_sorter           (sequencer_en_sorter_unused),
         .en_lane             (en_lane),
         .en_canceller        (en_canceller),
         .en_sequencer        (en_sequencer),
@@ -481,7 +494,7 @@ module kinsale_core #(
         .round2_enable  (round2_enable),
         .det_shift      (det_shift),
         .det_threshold  (det_threshold),
-        .step_count     (step_count),
+        .step_count     (steps_begun),
         .busy           (busy),
         .in_round2      (in_round2),
         .packets_ok     (packets_ok),

@@ -123,12 +123,14 @@ module mbist (
     end
 
     // SRAM controls: one-hot enable, background from the element number
+    // The enables are qualified by bist_mode, because the BIST port of the
+    // SRAM under test replaces its functional port while enabled.
     for (genvar b = 0; b < 8; b++) begin : g_bank_en
-        assign bank_bist_en[b] = (target == 4'(b));
+        assign bank_bist_en[b] = bist_mode & (target == 4'(b));
     end
 
-    assign fifo_bist_en_a = (target == FIFO_PORT_A);
-    assign fifo_bist_en_b = (target == FIFO_PORT_B);
+    assign fifo_bist_en_a = bist_mode & (target == FIFO_PORT_A);
+    assign fifo_bist_en_b = bist_mode & (target == FIFO_PORT_B);
     assign bist_men       = testing;
     assign bist_ren       = testing & op_read;
     assign bist_wen       = testing & ~op_read;

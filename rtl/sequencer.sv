@@ -641,9 +641,25 @@ module sequencer #(
         end
     end
 
+    // Step status
+    // The step index counts finished steps, and busy marks a step that is
+    // being worked on, from its detection to its end. A step that begins
+    // while the receiver is disabled does no work and never shows busy.
+    logic working;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            working <= 1'b0;
+        end else if (state == IDLE && detect_reached) begin
+            working <= enable;
+        end else if (state == STEP_END) begin
+            working <= 1'b0;
+        end
+    end
+
     assign step_count = step_index[15:0];
-    assign busy = state != IDLE;
-    assign in_round2 = round;
+    assign busy = working;
+    assign in_round2 = round & working;
 
     // Unit strobes and clock enables
     logic lanes_need_clock;

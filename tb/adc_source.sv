@@ -18,9 +18,11 @@ module adc_source #(
     int          index = 0;
     int          stored_total = 0;
 
-    // A sample is stored at the third adc_clk edge at which the ADC domain is
-    // out of reset and the core has left its own (second core_clk edge).
+    // A sample is stored from the third adc_clk edge after the ADC reset and
+    // from the first adc_clk edge after the 16th core_clk edge after the core
+    // reset, whichever is later.
     localparam int EDGES_TO_FIRST = 3;
+    localparam int CORE_WAIT_EDGES = 16;
     int          adc_edges = 0;
     int          core_edges = 0;
     int          core_clk_edges = 0;
@@ -65,19 +67,23 @@ module adc_source #(
             core_out_of_reset = 1'b0;
         end else if (!core_out_of_reset) begin
             core_clk_edges++;
-            if (core_clk_edges == 2) core_out_of_reset = 1'b1;
+            if (core_clk_edges == CORE_WAIT_EDGES) begin
+                core_out_of_reset = 1'b1;
+                // the next adc_clk edge is the first one the core stores
+                if (next_is_stored()) {adc_i, adc_q} = sample_at(restart_pending ? 0 : index);
+            end
         end
     end
 
     function automatic bit next_is_stored();
-        return adc_rst_n && core_out_of_reset && adc_edges + 1 >= EDGES_TO_FIRST && core_edges + 1 >= EDGES_TO_FIRST;
+        return adc_rst_n && core_out_of_reset && adc_edges + 1 >= EDGES_TO_FIRST;
     endfunction
 
     // the pin value changes 30 ns after the edge, inside the 58 ns budget
     always @(posedge adc_clk) begin
         adc_edges = adc_rst_n ? adc_edges + 1 : 0;
         core_edges = core_out_of_reset ? core_edges + 1 : 0;
-        if (adc_edges >= EDGES_TO_FIRST && core_edges >= EDGES_TO_FIRST) begin
+        if (adc_edges >= EDGES_TO_FIRST && core_edges >= 1) begin
             if (restart_pending) begin
                 index = 0;
                 restart_pending = 1'b0;
