@@ -226,9 +226,26 @@ module bank_array #(
             (users & (users - 1'b1)) == '0);
     end
 
+    // Words 4094 and 4095 hold samples -4 to -1 in step 0, which no write has reached since the
+    // core reset. The detector reads them at the start of each pass, so we return zeros for them
+    // until the ADC writer has stored that pair, and stale or power-up contents never reach it.
+    logic ring_full;
+    logic det_unwritten;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            ring_full <= 1'b0;
+        end else if (adc_wr_done && adc_wr_addr[11:1] == 11'h7FF) begin
+            ring_full <= 1'b1;
+        end
+    end
+
+    assign det_unwritten = !ring_full && det_rd_addr[11:1] == 11'h7FF;
+
     // detector spine
     logic [2:0] det_pipe;
     logic [2:0] det_parity;
+    logic [2:0] det_blank;
     logic       det_gclk;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -243,6 +260,7 @@ module bank_array #(
 
     always_ff @(posedge clk_core) begin
         det_parity <= {det_parity[1:0], det_rd_addr[0]};
+        det_blank <= {det_blank[1:0], det_unwritten};
     end
 
     clock_gate u_cg_spine_det (
@@ -253,7 +271,7 @@ module bank_array #(
     );
 
     always_ff @(posedge det_gclk) begin
-        det_rd_data <= captured[{return_pair, det_parity[2]}];
+        det_rd_data <= det_blank[2] ? 64'd0 : captured[{return_pair, det_parity[2]}];
     end
 
     // Lane spines. The spine select uses the lane's slot, so the slot must stay fixed while

@@ -117,6 +117,10 @@ module bank_array_tb;
     int adc_yield_can;
     int lane_lost_to_adc;
     int reads_checked;
+    int blank_reads;
+
+    // pair 4094 reads as zero on the detector port until the ADC writer has stored it
+    logic ring_full;
     int gate_checks;
 
     // grants of the cycle just closed
@@ -198,7 +202,12 @@ module bank_array_tb;
         used = 8'd0;
         read = 8'd0;
         if (det_expected) begin
-            det_due[cycle + 4] = '{1'b1, memory[det_rd_addr]};
+            if (!ring_full && det_rd_addr[11:1] == 11'h7FF) begin
+                det_due[cycle + 4] = '{1'b1, 64'd0};
+                blank_reads++;
+            end else begin
+                det_due[cycle + 4] = '{1'b1, memory[det_rd_addr]};
+            end
             used[det_rd_addr[2:0]] = 1'b1;
             read[det_rd_addr[2:0]] = 1'b1;
             det_grants++;
@@ -240,6 +249,7 @@ module bank_array_tb;
         if (adc_expected) begin
             memory[adc_wr_addr] = adc_wr_data0;
             memory[adc_wr_addr + 12'd1] = adc_wr_data1;
+            if (adc_wr_addr[11:1] == 11'h7FF) ring_full = 1'b1;
             adc_pending = 1'b0;
             adc_writes++;
         end
@@ -356,9 +366,36 @@ module bank_array_tb;
             bank_expected_pulses[b] = 0;
         end
         spine_pulses = 0;
+        blank_reads = 0;
+        ring_full = 1'b0;
 
         repeat (4) @(negedge clk_core);
         rst_core_n = 1'b1;
+
+        // stale words in pair 4094, written through the BIST pins, are not seen by the detector
+        for (int b = 6; b < 8; b++) begin
+            bist_en = 8'(1 << b);
+            bist_men = 1'b1;
+            bist_wen = 1'b1;
+            bist_addr = 9'd511;
+            bist_din = {$urandom, $urandom} | 64'h1;
+            close_cycle();
+            memory[12'(4088 + b)] = bist_din;
+            bist_men = 1'b0;
+            bist_wen = 1'b0;
+            close_cycle();
+            bist_en = 8'd0;
+            close_cycle();
+        end
+        for (int pass = 0; pass < 2; pass++) begin
+            det_rd_valid = 1'b1;
+            det_rd_addr = 12'(4094 + pass);
+            do begin
+                close_cycle();
+            end while (!granted_det);
+        end
+        det_rd_valid = 1'b0;
+        repeat (6) close_cycle();
 
         // fill every pair through the ADC port
         for (int q = 0; q < 2048; q++) begin
@@ -552,6 +589,7 @@ module bank_array_tb;
         spine_grants = det_grants + lane_grants + can_grants;
         if (spine_pulses != spine_grants) fail($sformatf("spine gates pulsed %0d times for %0d grants", spine_pulses, spine_grants));
         if (adc_yield_det == 0 || adc_yield_can == 0 || lane_lost_to_adc == 0) fail("priority cases not exercised");
+        if (blank_reads != 2) fail($sformatf("%0d reads of the unwritten pair, expected 2", blank_reads));
 
         $display("LANES=%0d cycles %0d: detector grants %0d, lane grants %0d, canceller grants %0d, ADC writes %0d",
                  LANES, cycle, det_grants, lane_grants, can_grants, adc_writes);
