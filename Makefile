@@ -1,0 +1,164 @@
+# Kinsale-SIC implementation flow: Yosys and OpenROAD, one script per stage
+
+include flow/config.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD  := build/kinsale
+STAMPS := $(BUILD)/stamps
+COMMON := flow/settings.tcl flow/config.mk
+SDC    := constraints/common.tcl constraints/func.sdc constraints/scan_shift.sdc constraints/mbist.sdc
+
+YOSYS    := yosys
+OPENROAD := openroad -no_init -exit
+KLAYOUT  := klayout
+# The kit's seal ring and fill scripts want its technology loaded. Fill leaves
+# out Activ and poly, whose step does not end in useful time on a die this size.
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
+export TMPDIR ?= /tmp
+export QT_QPA_PLATFORM := offscreen
+
+stage_db = $(BUILD)/$(1)/$(DESIGN).odb
+
+# Each stage depends on a stamp that holds the hash of its inputs' contents and
+# settings. The stamp is rewritten only when that hash changes, so a stage is
+# redone when what it reads changes, never for a newer date alone.
+define stamp
+$(STAMPS)/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# run one OpenROAD stage script, log beside its checkpoint
+define openroad_stage
+	@mkdir -p $(BUILD)/$(1)
+	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log > /dev/null || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }
+	@grep -hE '^(floorplan|macros|scan|pdn|stitch|place|cts|scan_hold|route|final):' $(BUILD)/$(1)/$(1).log || true
+endef
+
+.PHONY: all synth floorplan pads macros scan pdn global_place stitch place cts scan_hold route finish views \
+        cell-count check-floorplan ci-checks ci-flow early signoff clean FORCE
+
+all: place
+
+# synthesis
+$(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl $(COMMON),$(RTL_FILES) $(CLOCK_PERIOD_PS)))
+$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.hash
+	@mkdir -p $(@D)
+	$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(@D)/synth.log > /dev/null || { tail -30 $(@D)/synth.log; exit 1; }
+synth: $(BUILD)/synth/$(DESIGN).v cell-count
+
+# floorplan to placement
+$(eval $(call stamp,floorplan,$(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(COMMON),))
+$(call stage_db,floorplan): $(STAMPS)/floorplan.hash
+	$(call openroad_stage,floorplan)
+
+$(eval $(call stamp,pads,$(call stage_db,floorplan) flow/pads.tcl $(COMMON),))
+$(call stage_db,pads): $(STAMPS)/pads.hash
+	$(call openroad_stage,pads)
+
+$(eval $(call stamp,macros,$(call stage_db,pads) flow/macros.tcl $(COMMON),))
+$(call stage_db,macros): $(STAMPS)/macros.hash
+	$(call openroad_stage,macros)
+
+$(eval $(call stamp,scan,$(call stage_db,macros) flow/scan.tcl $(COMMON),))
+$(call stage_db,scan): $(STAMPS)/scan.hash
+	$(call openroad_stage,scan)
+
+$(eval $(call stamp,pdn,$(call stage_db,scan) flow/pdn.tcl $(COMMON),))
+$(call stage_db,pdn): $(STAMPS)/pdn.hash
+	$(call openroad_stage,pdn)
+
+$(eval $(call stamp,global_place,$(call stage_db,pdn) flow/global_place.tcl $(SDC) $(COMMON),))
+$(call stage_db,global_place): $(STAMPS)/global_place.hash
+	$(call openroad_stage,global_place)
+
+$(eval $(call stamp,stitch,$(call stage_db,global_place) flow/stitch.tcl $(COMMON),))
+$(call stage_db,stitch): $(STAMPS)/stitch.hash
+	$(call openroad_stage,stitch)
+
+$(eval $(call stamp,place,$(call stage_db,stitch) flow/place.tcl $(SDC) $(COMMON),))
+$(call stage_db,place): $(STAMPS)/place.hash
+	$(call openroad_stage,place)
+
+# clock tree, routing, finishing
+$(eval $(call stamp,cts,$(call stage_db,place) flow/cts.tcl $(SDC) $(COMMON),))
+$(call stage_db,cts): $(STAMPS)/cts.hash
+	$(call openroad_stage,cts)
+
+$(eval $(call stamp,scan_hold,$(call stage_db,cts) flow/scan_hold.tcl $(SDC) $(COMMON),))
+$(call stage_db,scan_hold): $(STAMPS)/scan_hold.hash
+	$(call openroad_stage,scan_hold)
+
+$(eval $(call stamp,route,$(call stage_db,scan_hold) flow/route.tcl $(SDC) $(COMMON),))
+$(call stage_db,route): $(STAMPS)/route.hash
+	$(call openroad_stage,route)
+
+# The final stage writes build/kinsale/final/, where the sign-off configuration reads it.
+$(eval $(call stamp,finish,$(call stage_db,route) flow/finish.tcl $(SDC) $(COMMON),))
+$(call stage_db,final): $(STAMPS)/finish.hash
+	$(call openroad_stage,finish)
+
+$(eval $(call stamp,views,$(call stage_db,final) flow/views.tcl flow/gds.py $(SDC) $(COMMON),))
+$(BUILD)/views/$(DESIGN).gds: $(STAMPS)/views.hash
+	$(call openroad_stage,views)
+	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd build=$(BUILD) 2>&1 | tee -a $(BUILD)/views/views.log > /dev/null
+	read width height < $(BUILD)/views/die.txt; \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$width -rd height=$$height \
+	    -rd input=$(BUILD)/views/$(DESIGN)_core.gds -rd output=$(BUILD)/views/$(DESIGN)_sealed.gds 2>&1 | tee -a $(BUILD)/views/views.log > /dev/null
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/views/$(DESIGN).gds -rd no_activ \
+	    $(BUILD)/views/$(DESIGN)_sealed.gds 2>&1 | tee -a $(BUILD)/views/views.log > /dev/null
+	cp $(BUILD)/views/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds
+
+floorplan: $(call stage_db,floorplan)
+pads: $(call stage_db,pads)
+macros: $(call stage_db,macros)
+scan: $(call stage_db,scan)
+pdn: $(call stage_db,pdn)
+global_place: $(call stage_db,global_place)
+stitch: $(call stage_db,stitch)
+place: $(call stage_db,place) doc/layout_placed.png
+cts: $(call stage_db,cts)
+scan_hold: $(call stage_db,scan_hold)
+route: $(call stage_db,route)
+finish: $(call stage_db,final)
+views: $(BUILD)/views/$(DESIGN).gds
+
+doc/layout_placed.png: $(call stage_db,place)
+	convert $(BUILD)/place/layout_placed.png -resize 800x800 -strip -colors 128 PNG8:$@
+
+# project checks
+cell-count: $(BUILD)/synth/$(DESIGN).v
+	$(OPENROAD) scripts/cell_count.tcl 2>&1 | tee $(BUILD)/synth/cell_count.log | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components'
+
+CHECK_DB ?= $(call stage_db,place)
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep -E '^(check|FAIL|PASS)'
+
+MODES := func scan_shift mbist
+ci-checks: $(call stage_db,stitch)
+	@mkdir -p $(BUILD)/ci
+	@for mode in $(MODES); do \
+	    CHECK_DB=$(call stage_db,stitch) SDC_MODE=$$mode $(OPENROAD) scripts/ci_checks.tcl > $(BUILD)/ci/$$mode.log 2>&1; \
+	    status=$$?; grep -E '^(ci|FAIL|PASS)' $(BUILD)/ci/$$mode.log | grep -v '^ci: ok   macro'; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+	@cat $(foreach mode,$(MODES),$(BUILD)/ci/$(mode).untimed) | grep . | sort | uniq -c | awk '$$1 == $(words $(MODES)) {print "  " $$2, $$3}' > $(BUILD)/ci/untimed.txt
+	@if [ -s $(BUILD)/ci/untimed.txt ]; then echo "FAIL: timed in no mode:"; head -20 $(BUILD)/ci/untimed.txt; exit 1; fi
+	@echo "PASS: every endpoint and register is timed in some mode"
+
+ci-flow: ci-checks check-floorplan
+
+early: $(call stage_db,place)
+	signoff run signoff/kinsale.toml --early $(call stage_db,place)
+
+signoff: views
+	signoff run signoff/kinsale.toml
+
+clean:
+	rm -rf $(BUILD)

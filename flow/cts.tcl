@@ -1,0 +1,62 @@
+# Clock tree from the core_clk pad, then setup and hold repair at both corners
+source flow/settings.tcl
+set_thread_count $threads
+
+read_db [stage_file place]
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports {scan_en bist_mode}]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock Metal3-$max_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The kit's fanout limit of 8 binds the tree too: clusters of 8 at the leaves,
+# buffers every 100 um along the trunks to the far corner. The dummy loads are
+# left out: with two corners loaded the builder finds no master for them.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -balance_levels -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+repair_clock_nets
+detailed_placement
+
+# Port budgets now count from the tree's mean arrival, so the constraints are
+# read again with the tree built.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports {scan_en bist_mode}]
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,clone"
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set reports $build/cts
+report_clock_skew > $reports/skew.rpt
+report_clock_latency > $reports/latency.rpt
+report_checks -path_delay max -group_path_count 5 -corner slow -digits 3 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 -corner fast -digits 3 > $reports/hold.rpt
+foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    foreach {corner delay} {slow max fast min} {
+        set path [find_timing_paths -path_group $name -path_delay $delay -corner $corner -group_path_count 1]
+        if {$path ne ""} {
+            puts [format "cts: %s %s %s slack %.3f ns" $name $corner [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $path slack]]
+        }
+    }
+}
+report_design_area
+
+write_db [stage_file cts]

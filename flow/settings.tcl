@@ -1,0 +1,90 @@
+# Kit files and stage settings, shared by the Yosys and OpenROAD scripts
+
+set design $::env(DESIGN)
+set threads $::env(THREADS)
+
+# kit
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_1p RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_2p RM_IHPSG13_2P_256x32_c2_bm_bist
+
+set tech_lef $platform/lef/sg13g2_tech.lef
+set lefs [list \
+    $platform/lef/sg13g2_stdcell.lef \
+    $platform/lef/sg13g2_io.lef \
+    $platform/lef/bondpad_70x70.lef \
+    $platform/lef/$sram_1p.lef \
+    $pdk/sg13g2_sram/lef/$sram_2p.lef]
+
+# Liberty by corner: cells, pads, then the two SRAMs. The SRAM views come from
+# the PDK, whose 1P view has the output pin limit in pF (the platform copy has
+# 6.4e-14, which stops repair).
+proc corner_libs {corner} {
+    global platform pdk sram_1p sram_2p
+    set io [dict get {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C} $corner]
+    set cell [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+    set sram [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+    return [list \
+        $platform/lib/sg13g2_stdcell_$cell.lib \
+        $pdk/sg13g2_io/lib/sg13g2_io_$io.lib \
+        $pdk/sg13g2_sram/lib/${sram_1p}_$sram.lib \
+        $pdk/sg13g2_sram/lib/${sram_2p}_$sram.lib]
+}
+set slow_libs [corner_libs slow]
+set fast_libs [corner_libs fast]
+
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# cells that synthesis and repair must not pick
+set dont_use {sg13g2_IOPad* sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* \
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dllr* sg13g2_dlhr* sg13g2_dlhq_1 sg13g2_antennanp}
+set tie_hi {sg13g2_tiehi L_HI}
+set tie_lo {sg13g2_tielo L_LO}
+
+# floorplan
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set manufacturing_grid 0.005
+set pad_length 180.0
+set pad_width 80.0
+set bondpad_size 70.0
+set seal_ring [expr {double($::env(SEAL_RING_UM))}]
+set core_ring_gap [expr {double($::env(CORE_RING_GAP_UM))}]
+
+# macros
+set macro_halo [expr {double($::env(MACRO_HALO_UM))}]
+set bank_channel [expr {double($::env(BANK_CHANNEL_UM))}]
+
+# power grid
+set ring_width 10.0
+set ring_spacing 3.0
+set ring_offset 4.0
+set mesh_width 6.0
+set mesh_pitch 75.6
+set sram_strap_width 2.4
+set sram_strap_pitch 20.0
+
+# placement
+set place_density 0.62
+set setup_margin 0.05
+set hold_margin 0.05
+
+# clock tree, within the kit's fanout limit of 8
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+
+# routing
+set min_layer $::env(MIN_ROUTING_LAYER)
+set max_layer $::env(MAX_ROUTING_LAYER)
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+
+# stage folders, relative to the repository root
+set build build/kinsale
+proc stage_file {stage {ext odb}} {
+    global build design
+    return $build/$stage/$design.$ext
+}
