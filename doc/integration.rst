@@ -9,8 +9,9 @@ select the test modes. The ports, the host protocol and the registers are in
 the interface specification (Kinsale-SIC interface), and the design behind
 them in the specification (Kinsale-SIC receiver specification).
 
-The die size and the timing and power figures below are planned. The
-measured ones come from the flow's runs and are listed in the README.
+The timing and power figures below are planned, and the measured ones come
+from the flow's runs and are listed in the README. The die size is the one
+that the floorplan derives from the synthesized netlist.
 
 
 Hand-off views
@@ -51,7 +52,7 @@ database for early floorplan checks.
 Pad ring and supplies
 =====================
 
-The die has 68 pads, 17 on each side, and is planned at 2.80 by 2.72 mm. The
+The die has 68 pads, 17 on each side, and measures 2.93 by 2.83 mm. The
 ADC pads are on the south and west sides, the host link on the north and
 east sides, and the ``core_clk`` pad is the south pad next to the
 south-west corner.

@@ -292,12 +292,14 @@ writes to them are ignored.
      - RO
      - 0x00000000
      - [15:0] steps begun since the core reset, modulo 65,536. [16] busy, a
-       step is being worked on. [17] round 2 in progress.
+       step that began with the receiver enabled is being worked on. [17]
+       that step is in round 2.
    * - 0x05
      - PACKETS_OK
      - RO
      - 0
-     - CRC-passing packets, whether or not their message fitted in the FIFO
+     - CRC-passing packets, whether or not their message fitted in the FIFO.
+       Repeats (see Messages and answers) are not counted.
    * - 0x06
      - CRC_FAIL
      - RO
@@ -398,7 +400,10 @@ and an answer two.
        Status 1 or 2: 0.
 
 A write to a read-only register has no effect. The messages of one group are
-written after its cancellation, in lane order.
+written after its cancellation, in lane order. A passing lane at an offset
+already reported in the same step is a repeat. It is cancelled but gives no
+message. How many packets a step can deliver follows from the packet limit
+(specification, section Deadline rule).
 
 For example, a packet with payload 0x123456789ABC (CRC 0xA840) that starts
 at sample 12,345 lies in step 3 at offset 57. Decoded by lane 0 in round 1
@@ -487,10 +492,12 @@ A reset of one domain alone has these effects at the ports:
   answer. Registers and the datapath are not affected.
 
 The ADC domain takes a sample at each ``adc_clk`` rising edge from the
-third one after ``adc_rst_n`` rises. The core stores the samples whose edge
-comes after it has left reset and waited 16 core cycles. Sample 0 is the
-first sample taken after both. In a zero-delay simulation this is the later
-of two edges:
+third one after ``adc_rst_n`` rises. The core stores a sample only if the
+sample reaches it after it has left reset and waited 16 core cycles. The core
+leaves reset at the second ``core_clk`` edge after ``core_rst_n`` rises, and
+a sample reaches it at the second ``core_clk`` edge after its ``adc_clk``
+edge. Sample 0 is the first sample taken after both. In a zero-delay
+simulation this is the later of two edges:
 
 * the third ``adc_clk`` rising edge after ``adc_rst_n`` rises
 * the first ``adc_clk`` rising edge after the 16th ``core_clk`` rising edge
@@ -548,7 +555,7 @@ Where requests meet
      - The message is dropped and counted in MSG_DROPPED. The burst is still
        cancelled and counted in PACKETS_OK. Each message of a group is
        checked for room separately.
-   * - answer and a FIFO with fewer than two free words
+   * - answer and a FIFO with fewer than four free words
      - The answer waits. The next packet waits in the parser, the input
        buffer fills and input credits stop until the host takes bytes.
    * - ADC writer and a lane on one bank

@@ -63,10 +63,10 @@ Receiver
 The residual is kept by absolute sample index. The ring mapping needs no
 model of its own, because the deadline rule guarantees that no step touches a
 sample after the ADC has overwritten it. The first step's detector also reads
-samples -3 and -1, which are ring words that nothing has written since reset.
-The model reads them as zero, and ``make_cases.py`` reruns every case with
-random values there and requires the same messages, so no case depends on
-them.
+samples -3 to -1, which lie in ring words that nothing has written since
+reset and which the bank array returns as zero. The model reads them as zero
+too, and ``make_cases.py`` reruns every case with random values there and
+requires the same messages, so no case depends on them.
 
 The sequencer's time runs in core cycles, with N growing by four every 60
 cycles. The cycle budgets are estimates, so every deadline decision that a
@@ -91,17 +91,17 @@ The step follows the specification. Round one starts at N = S_k + 4,608, its
 groups at N = S_k + 6,656, a group is started only if
 ``(S_k + 8192 - N) * 15 >= GROUP_MAX_CYCLES + 240``, and round two needs room
 for a detection round and one group. A group takes up to ``LANES`` entries,
-and the packet limit is tested before each group, so a step can end a few
-packets above ``4 * LANES``. A step that reaches the limit in round one does
-not run round two.
+and the packet limit is tested before each group, so a step can end up to
+``LANES - 1`` packets above ``4 * LANES``. A step that reaches the limit in
+round one does not run round two.
 
-Rules added by the model
-------------------------
+Rules found with the model
+--------------------------
 
-The rules of the specification alone spend many lanes on false detections and
-report some bursts twice or one sample late. The model adds four rules, and
-the chip cases are generated with them. The sorter and sequencer must follow
-them before the chip cases can pass.
+The first rules of the specification (merge, boundary and echo) spent many
+lanes on false detections and reported some bursts twice or one sample late.
+Four rules were added with the model, and the specification, the sorter, the
+sequencer and the chip cases now all follow them.
 
 .. list-table::
    :header-rows: 1
@@ -115,9 +115,7 @@ them before the chip cases can pass.
        smaller offset, the larger power) and then goes through the echo rule,
        both ways.
      - The pair's offset changes by one when it merges, and the odd copies of
-       an odd-start burst's early echoes are otherwise kept. The
-       specification says that a merged candidate skips the echo rule, but
-       the sorter's unit reference already applies it.
+       an odd-start burst's early echoes are otherwise kept.
    * - sidelobe bound
      - A weaker detection at d from a stronger entry, with m = floor(d/32) in
        -15 to 79 and ``d mod 32`` from 2 to 31, is dropped if
@@ -142,10 +140,13 @@ them before the chip cases can pass.
      - Two bursts despread in one group bias each other's amplitude estimate,
        and at 25 dB the residual of one can pass its CRC again in round two.
 
+For the first rules, the studies below switch the sidelobe, pair and repeat
+rules off but keep the echo rule after a merge, which has no switch.
+
 The pair rule's effect was measured with a 12 dB burst and a weaker one at
-every residue around its grid (``echo_study.py --pairs``). With the
-specification's rules, 20 of 69 weak bursts at residue 1 were reported a
-sample late or twice; with the model's rules none was, at any residue.
+every residue around its grid (``echo_study.py --pairs``). With the first
+rules, 20 of 69 weak bursts at residue 1 were reported a sample late or
+twice. With all rules none was, at any residue.
 
 The outcome of the chip cases under each rule set comes from
 ``echo_study.py --cases``:
@@ -154,8 +155,8 @@ The outcome of the chip cases under each rule set comes from
    :header-rows: 1
 
    * - case
-     - rules of the specification: groups, false lanes, repeats
-     - with the four rules: groups, false lanes, repeats
+     - first rules: groups, false lanes, repeats
+     - all rules: groups, false lanes, repeats
    * - workload
      - 26, 6, 0
      - 26, 1, 0
@@ -367,10 +368,10 @@ False detections
 ``echo_study.py`` sends four bursts a step at random starts, at one power,
 for 40 files of four measured steps (640 bursts a row). It counts the
 round-one detections that are not a burst start, with an unlimited list, for
-three rule sets: no echo rule, the echo rule of the specification, and the
-model's full set (echo rule with the sidelobe bound and the pair rule). It
-also counts the bursts missing from the 16-entry round-one list, which are
-left for round two.
+three rule sets: no echo rule, the echo rule alone, and the full set of the
+specification (echo rule with the sidelobe bound and the pair rule). It also
+counts the bursts missing from the 16-entry round-one list, which are left
+for round two.
 
 .. list-table:: Per burst sent (false detections / bursts left for round two)
    :header-rows: 1

@@ -18,10 +18,10 @@ interface specification (Kinsale-SIC interface).
 
 .. note::
 
-   The sizes, delays and power figures in this document are planned figures.
-   The runs of ``make synth``, ``make place`` and ``make signoff`` replace
-   them with measured ones, and the README carries those measured figures
-   against the targets.
+   The delays and power figures in this document are planned figures. The
+   runs of ``make place`` and ``make signoff`` replace them with measured
+   ones, and the README carries those against the targets. The cell counts
+   and the floorplan sizes are measured on the synthesized netlist (see Size).
 
 
 Data flow
@@ -34,7 +34,8 @@ samples into two 64-bit words, which the ADC writer stores in the banks.
 Each 4,096 samples the sequencer begins a step. The detector sweeps all
 half-chip start offsets of the step and reports the local power peaks above a
 threshold to the sorter. The sorter keeps up to 16 of them, ranked by power,
-and removes the ones that are only echoes or duplicates of a stronger peak.
+and removes the ones that are only echoes, sidelobes or duplicates of a
+stronger peak.
 The sequencer then takes the entries a group at a time, strongest first, and
 gives each to a despread lane. A lane estimates the channel from the
 preamble, decides the 64 data bits, checks the CRC and computes the
@@ -72,8 +73,8 @@ the groups continue from its results.
        threshold and local-maximum test
    * - ``sorter``
      - core
-     - list of 16 entries ranked by power with the merge, boundary and echo
-       rules
+     - list of 16 entries ranked by power with the merge, pair, echo,
+       sidelobe and boundary rules
    * - ``lane`` (``LANES`` of them)
      - core
      - symbol sums, preamble channel estimate, bit decisions, CRC-16,
@@ -84,8 +85,8 @@ the groups continue from its results.
        samples a cycle
    * - ``sequencer``
      - core
-     - steps, rounds, groups, packet limit, deadline, FIFO arbitration,
-       status counters
+     - steps, rounds, groups, packet limit, repeat rule, deadline, FIFO
+       arbitration, status counters
    * - ``msg_fifo``
      - core, host
      - ``sram_256x32_2p`` used as a dual-clock FIFO with Gray-coded pointers
@@ -101,9 +102,11 @@ the groups continue from its results.
      - March C- controller and a comparison collar beside each of the nine
        SRAMs
 
-``LANES`` is a parameter of ``kinsale_core`` with a default of 4 and a range
-of 4 to 6. Three lanes cannot carry 16 bursts in a step, so the range starts
-at four.
+``LANES`` is a parameter of ``kinsale_core`` with a range of 4 to 6, and the
+chip is built with 4, the smallest value that carries 16 packets a step.
+Three lanes cannot carry 16 bursts in a step, so the range starts at four.
+Four lanes already give far more cells than the 32,000 planned, so the
+planned size was corrected rather than the function cut (see Size).
 
 
 Signal and burst format
@@ -258,10 +261,10 @@ only if::
 arrive, and the 240 cycles (16 samples) cover the samples already on their
 way through the ADC capture and the packer. ``GROUP_MAX_CYCLES`` is 3,100
 for ``LANES`` up to 4 and 3,800 for 5 or 6, which bounds the group lengths
-above with about 700 cycles to spare. Round 2 runs
-only if round 1 cancelled at least one burst, the round-2 bit of CONTROL is
-set, and the same test passes for a detection round plus one group
-(``4700 + GROUP_MAX_CYCLES + 240``).
+above with about 700 cycles to spare. Round 2 runs only if round 1
+cancelled at least one burst, the round-2 bit of CONTROL is set, the packet
+limit has not been reached, and the same test passes for a detection round
+plus one group (``4700 + GROUP_MAX_CYCLES + 240``).
 
 With four lanes and groups of 2,400 cycles, the 23,040 cycles leave 18,340
 after the round-2 detection. A group may still start while 3,340 cycles
@@ -271,11 +274,12 @@ example, with 16 bursts detected in round one, 11 passing and 5 failing,
 round one takes four groups, and round two needs two more to retry all
 five.
 
-The packet limit is 4 x ``LANES`` CRC-passing packets per step. No group
-starts once the limit is reached, and a group takes no more entries than
-packets remain below the limit, so a step delivers at most the limit.
-Failed attempts do not count, which lets a burst that failed in round one
-pass in round two.
+The packet limit is 4 x ``LANES`` CRC-passing packets per step. It is tested
+before each group, and no group starts once it is reached. A group still
+takes up to ``LANES`` entries, so the last group can go past the limit, and
+a step delivers at most 4 x ``LANES`` + ``LANES`` - 1 packets (19 with four
+lanes). Failed attempts and repeats do not count, which lets a burst that
+failed in round one pass in round two.
 
 Groups
 ------
@@ -287,6 +291,14 @@ canceller sweeps the span from the smallest start of the passing lanes to the
 largest start plus 2,560, rounded outwards to whole word pairs (four-sample
 boundaries). When the canceller is done, one message per passing lane goes
 to the FIFO in lane order. A failed lane is not cancelled.
+
+A passing lane whose offset equals that of a packet already reported in the
+same step is a repeat. It is cancelled again with the group, but it gives no
+message and is not counted in PACKETS_OK or toward the packet limit. Two
+bursts despread in one group bias each other's amplitude estimates, and at
+high power the residual of a delivered burst can pass its CRC again in round
+two. A packet whose message is dropped for lack of FIFO room counts as
+reported.
 
 The sorter is cleared between the rounds, so a burst that fails in round one
 is detected again in round two. Round two runs its groups the same way. The
@@ -345,9 +357,11 @@ within the step and the 24-bit power, and it holds a candidate until the
 sorter takes it.
 
 The detector reads the words of its parity through slot 0 in the even pass
-and slot 1 in the odd pass. In step 0 after a core reset, samples -3 to -1
-(ring positions 8,189 to 8,191) have not been written since the reset, and
-the detector takes them as zero.
+and slot 1 in the odd pass. Each pass starts at the word pair before S_k. In
+step 0 after a core reset, that pair (words 4,094 and 4,095) holds samples -4
+to -1, which no write has reached since the reset. The bank array returns
+zeros for the detector's reads of these two words until the ADC writer has
+stored that pair, so stale or power-up contents never reach the correlator.
 
 Sorter
 ------
@@ -358,28 +372,35 @@ goes through the rules below in arrival order, and the rules compare only
 against entries already in the list.
 
 1. Boundary. A candidate at offset -1 does not become an entry. It only
-   records its power as Pm1 (0 if there is none) and takes no part in the
-   other rules.
-   When the round is finished, an entry at offset 0 whose power is at most
-   Pm1 is dropped, because step k-1 owns that burst.
+   records its power as Pm1 and takes no part in the other rules. Pm1 is 0
+   at the start of each round.
 2. Merge. If an entry lies at o-1 or o+1, the candidate and the entry are one
-   burst. The entry takes the smaller offset and the larger power and moves
-   to its new place in the order. If entries lie on both sides, the
-   candidate merges with the stronger one. A merged candidate takes no part
-   in the next rules.
-3. Echo. Let d be the weaker offset minus the stronger one. If ``d mod 32``
-   is 0 or 1 and ``m = floor(d/32)`` lies in -15 to 79 with m not 0 (floor
-   division, so the remainder lies in 0 to 31 also for a negative d), and
-   ``P_weak <= P_strong >> e(m)``, the weaker one is dropped. The rule runs
-   both ways, so a new strong candidate also removes the weaker entries on
-   its grid. With equal powers the one with the larger offset counts as the
+   burst. The entry leaves the list, and the candidate goes on with the
+   smaller offset and the larger power, marked as merged. If entries lie on
+   both sides, the candidate merges with the stronger one.
+3. Pair. A candidate at an odd offset other than 4,095 that merged with no
+   entry is dropped. Offset 4,095 is exempt because its partner 4,096
+   belongs to the next step.
+4. Echo and sidelobe bounds. Let d be the weaker offset minus the stronger
+   one and ``m = floor(d/32)`` (floor division, so ``d mod 32`` lies in 0 to
+   31 also for a negative d). With m in -15 to 79, the weaker one is dropped
+   if ``P_weak <= P_strong >> e(m)`` when ``d mod 32`` is 0 or 1 and m is not
+   0 (the echo bound), or if ``P_weak <= P_strong >> (e(m) + 3)`` when
+   ``d mod 32`` is 2 to 31 (the sidelobe bound, which includes m = 0). The
+   rules run both ways, so a new strong candidate also removes the weaker
+   entries. With equal powers the one with the larger offset counts as the
    weaker.
-4. Capacity. If the list is full, the weakest is dropped, which is the new
+5. Capacity. If the list is full, the weakest is dropped, which is the new
    candidate if it is the weakest.
+
+When the round is finished, an entry at offset 0 whose power is at most Pm1
+is dropped, because step k-1 owns that burst, and so is every entry that
+never merged, except one at offset 4,095. With Pm1 at 0, an entry at offset
+0 with power 0 is dropped as well.
 
 The shift ``e(m)`` follows from ``ov(m)``, the number of symbols of the
 strong burst that lie inside the preamble window of the weak one. ``ov(m)``
-is 16+m for m below 0, 16 for m from 1 to 64, and 80-m for m of 65 and
+is 16+m for m below 0, 16 for m from 0 to 64, and 80-m for m of 65 and
 above.
 
 .. list-table:: Echo power bound
@@ -410,6 +431,16 @@ strong one by only a few symbols is kept. For example, with ov = 1 the
 largest echo is 24 dB below the peak, and the rule drops only candidates at
 least 21 dB below it. A true burst that is dropped as an echo is found in
 round two once the strong burst is cancelled.
+
+Off the grid, the preamble's chip-shift sidelobes lie 13 to 19 dB below the
+peak (d = ±4, ±8, ±12, ±20, ±24 and ±28), and the echoes have sidelobes of
+their own. The sidelobe bound lies 9 dB below the echo bound and removes
+them. A real burst correlates at two neighbouring offsets, one from each
+pass, so the pair rule keeps only detections whose two copies met, and a
+lone odd copy, one sample late, never becomes an entry. Without these two
+rules a burst above about 3 dB brings three to eight false detections, and
+about 1% of the bursts are listed one sample late (Kinsale-SIC reference
+model, section False detections).
 
 Lane
 ----
@@ -623,6 +654,11 @@ Each domain has an active-low reset pad with asynchronous assertion. A
 ``reset_sync`` in each domain releases the reset two cycles after the pad
 rises (``rst_core_n``, ``rst_adc_n``, ``rst_host_n``).
 
+While the core is in reset, the unit clock gates in ``clk_rst`` are held
+open. The registers behind them then also take their reset values at a clock
+edge, which matters in simulation, where a reset that is low from the start
+has no falling edge.
+
 Each domain also learns through a ``sync_cell`` that another domain is in
 reset. The flags are ``host_in_reset_core``, ``adc_in_reset_core`` and
 ``core_in_reset_host``. Each samples the inverted synchronized reset of the
@@ -652,7 +688,11 @@ crossing (``core_ready``). The host domain needs up to three host cycles
 The ADC side needs no flag for a core reset, because it holds nothing that
 can go stale. Its pad register always holds the latest sample and
 ``req_toggle`` flips once per sample, and the core takes only a flip that
-reaches it after the wait.
+reaches it after the wait. The release takes two core cycles and the flip
+two more through its synchronizer, so in a zero-delay simulation the first
+sample stored is that of the first ``adc_clk`` edge after the 16th
+``core_clk`` edge after the pad rises (sample 0 in the interface
+specification).
 
 A reset of one domain alone has these effects:
 
@@ -827,36 +867,105 @@ Each side has 17 pads, 51 signal pads and 17 supply pads in all. The supply
 pads carry ``(* keep *)``.
 
 
+Size
+====
+
+The plan was about 31,000 cells with four lanes, against a target of 32,000.
+The synthesized netlist is almost twice that, and most of the growth is in
+the detector, the canceller, the sorter and the bank array. The plan allows
+the planned size to be corrected rather than the function cut, so ``LANES``
+stays at 4 and the table below replaces the plan.
+
+.. list-table:: Cells per unit, ``LANES`` = 4
+   :header-rows: 1
+   :widths: 26 11 11 52
+
+   * - unit
+     - planned
+     - measured
+     - reason for the difference
+   * - pads, clocks, resets, ADC capture, scan muxes
+     - 1,000
+     - 606
+     -
+   * - bank array (rotation, bank registers, spines)
+     - 4,500
+     - 8,854
+     - a 64-bit write-data and capture register at each bank with the
+       multiplexers from all requesters, the spine return multiplexers, and
+       the eight 64-bit bank collars, which the plan counted under BIST
+   * - detector
+     - 6,000
+     - 18,028
+     - the bit-true 8-bit matched-filter history of 240 x 16 bits (16 rows of
+       fifteen outputs, 8 bits each for I and Q)
+   * - sorter and sequencer
+     - 2,300
+     - 6,707 + 2,952
+     - the sorter's rank scan and neighbour compare, and in the sequencer the
+       four 32-bit counters and the reported offsets of the repeat rule
+   * - lanes (4 of them)
+     - 10,000
+     - 12,316
+     - close to the plan, 3,073 to 3,085 each
+   * - canceller
+     - 3,000
+     - 7,244
+     - eight 4-term sums and saturating subtracts (I and Q of four samples
+       a cycle)
+   * - FIFO control, host link, configuration
+     - 2,000
+     - 2,834
+     - the configuration crossing, four packets in flops, inside
+       ``host_link``
+   * - memory BIST
+     - 2,000
+     - 208
+     - the collars are counted with the bank array and the FIFO
+   * - total
+     - 31,000
+     - 59,749
+     - 10,025 flops, 0.991 mm^2 before scan
+
+The measured figures are from the synthesized netlist of the last ``make
+synth`` run, as its cell-count report gives them, without the 2,058 buffers
+that ABC inserts. The next synthesis replaces them.
+
+
 Floorplan
 =========
 
-The die follows from the area of the core and the depth of the pad ring.
+The die follows from the area of the core and the depth of the pad ring. The
+floorplan takes the cell area from the synthesized netlist, with every flop
+counted as a scan flop, where that is larger than the planned 0.90 mm^2. The
+figures below are those of the netlist under Size. The plan had a core of
+2.08 x 2.00 mm and a die of 2.80 x 2.72 mm.
 
-.. list-table:: Planned sizes
+.. list-table:: Sizes
    :header-rows: 1
    :widths: 45 55
 
    * - item
-     - planned figure
+     - figure
    * - eight banks, 784.48 x 191.34 um each
      - 1.201 mm^2
    * - FIFO, 702.83 x 136.97 um
      - 0.096 mm^2
-   * - standard cells after scan (about 31,000 cells, ``LANES`` = 4)
-     - 0.90 mm^2
-   * - core area at 53% utilization, (0.90 + 1.30) / 0.53
-     - 4.15 mm^2
+   * - standard cells after scan (``LANES`` = 4)
+     - 1.155 mm^2
+   * - core area at 53% utilization, (1.155 + 1.297) / 0.53
+     - 4.63 mm^2
    * - core
-     - 2.08 x 2.00 mm (4.16 mm^2)
+     - 2.20 x 2.10 mm (4.63 mm^2)
    * - ring depth per side, core ring 40 + pad cell 180 + bond pad 70 +
-       seal-ring offset 70
-     - 360 um
+       seal-ring offset 70, rounded up to the 3.36 um grid
+     - 362.88 um
    * - die
-     - 2.80 x 2.72 mm, aspect 1.03 (limit 1.2)
-   * - pad row between the corner cells (core side + 2 x 40 um)
-     - 2,160 um north and south, 2,080 um east and west
+     - 2.93 x 2.83 mm, aspect 1.04 (limit 1.2)
+   * - pad row between the corner cells (die side - 2 x 320 um)
+     - 2,290 um north and south, 2,187 um east and west
    * - 17 pads of 80 um in that row
-     - 1,360 um, a pitch of about 127 and 122 um
+     - 1,360 um, a pitch of about 135 and 129 um
 
 The SRAM pins are all on the bottom edge in Metal2, so the banks are not
 rotated. They stand in two columns against the west and east core edges,
@@ -865,14 +974,14 @@ banks 0 (mirrored, MX) and 1 (R0) face each other across a channel, and
 banks 2 (MX) and 3 (R0) across a second channel, and the two pairs are
 stacked back to back. The east column repeats this for banks 4 to 7. A word
 pair (2q, 2q+1) always lies in one facing pair, so the canceller's pair read
-and write stay within one channel. The channels (about 70 um each) hold the
+and write stay within one channel. The channels (110 um each) hold the
 address, write-data and capture registers, the bank clock gates and the BIST
-collars. A column is about 4 x 191 + 2 x 70 = 905 um tall and stands in the
-middle of the 2.0 mm core height. The outline is fixed from the first full
-layout.
+collars. The two pairs stand 10 um apart on their pinless edges, so a column
+is 4 x 191.34 + 2 x 110 + 10 = 995 um tall, and it stands in the middle of
+the 2.10 mm core height. The outline is fixed from the first full layout.
 
-The two columns take 1,569 um of the 2,080 um core width, which leaves a
-spine of about 510 um. The spine holds the rotation, the canceller, the
+The two columns take 1,569 um of the 2,204 um core width, which leaves a
+spine of about 635 um. The spine holds the rotation, the canceller, the
 lanes, the detector and the sorter, so that the four-sample sweep and the
 lane reads reach all eight banks over the shortest distance, and the rest of
 the logic spreads into the free core north and south of the columns. The
@@ -1022,10 +1131,13 @@ first through the bank array's BIST ports, then the FIFO through port A and
 then through port B. March C- takes ten operations per address, so the
 sequence is 8 x 512 x 10 + 2 x 256 x 10 = 46,080 cycles, about 400 us at
 115.2 MHz. All BIST clocks are the core clock, so the host clock is not
-needed. A collar beside each SRAM registers the comparison of its output
-with the expected word in the cycle after the read, so the 6.5 ns read path
-ends at the SRAM. ``mbist`` ORs the collars into a sticky fail flag and
-raises ``bist_done`` at the end.
+needed. A collar beside each SRAM registers the comparison of the word read
+with the expected word, for the FIFO from its output in the cycle after the
+read and for a bank from its capture register a cycle later, so the 6.5 ns
+read path ends next to the SRAM. ``mbist`` ORs the collars into a sticky fail
+flag and raises ``bist_done`` at the end. The BIST enables of the SRAMs are
+active only while ``bist_mode`` is 1, because an enabled SRAM takes its BIST
+port in place of its functional one.
 
 We test one SRAM at a time because all nine together would draw more than
 ten times the full-load SRAM power, which the grid is not designed for.
