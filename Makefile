@@ -8,6 +8,7 @@ SHELL := /bin/bash
 .SECONDARY:
 
 BUILD  := build/kinsale
+export BUILD
 STAMPS := $(BUILD)/stamps
 COMMON := flow/settings.tcl flow/config.mk
 SDC    := constraints/common.tcl constraints/func.sdc constraints/scan_shift.sdc constraints/mbist.sdc
@@ -162,3 +163,6 @@ signoff: views
 
 clean:
 	rm -rf $(BUILD)
+
+# landing checks
+include flow/ci.mk

@@ -13,8 +13,8 @@ set_case_analysis 0 [get_ports bist_mode]
 # board, margins, interfaces and crossings
 source constraints/common.tcl
 
-# BIST status: its clock is stopped in this mode, so the flags hold their
-# reset value and the budget below times no path.
-set tester [at_mean_arrival core_clk]
-set_output_delay {*}$tester -max 0.0 [get_ports {bist_done bist_fail}]
-set_output_delay {*}$tester -min 0.0 [get_ports {bist_done bist_fail}]
+# BIST status: the flags change only in BIST mode and hold their reset value
+# here, and the specification gives them no port budget, so the paths to
+# their pads are bounded to one core period as in the BIST mode.
+set_max_delay 8.68 -ignore_clock_latency -to [get_ports {bist_done bist_fail}]
+set_false_path -hold -to [get_ports {bist_done bist_fail}]

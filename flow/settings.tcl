@@ -84,6 +84,9 @@ set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 
 # stage folders, relative to the repository root
 set build build/kinsale
+if {[info exists ::env(BUILD)]} {
+    set build $::env(BUILD)
+}
 proc stage_file {stage {ext odb}} {
     global build design
     return $build/$stage/$design.$ext
