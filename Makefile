@@ -166,3 +166,4 @@ clean:
 
 # landing checks
 include flow/ci.mk
+include flow/power.mk

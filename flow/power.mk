@@ -9,6 +9,7 @@ POWER_BENCH   := $(shell python3 -c "import json; print(' '.join(json.load(open(
 POWER_SIM     := scripts/power/run_activity.sh scripts/power/power_top.sv scripts/power/kit_models.v design.json \
                  $(POWER_BENCH)
 POWER_ENV     := POWER_NETLIST=$(POWER_NETLIST) POWER_TAG=$(POWER_TAG)
+POWER_PLUSARGS ?=
 
 .PHONY: power power-sim
 
@@ -18,11 +19,11 @@ $(POWER_DIR)/sim/obj/power_sim: $(STAMPS)/power_sim_$(POWER_TAG).hash
 
 # The runs go one after another: each takes the simulator, the dump cropper and gzip.
 $(POWER_DIR)/idle/window.txt: $(POWER_DIR)/sim/obj/power_sim
-	$(POWER_ENV) scripts/power/run_activity.sh run idle
+	$(POWER_ENV) scripts/power/run_activity.sh run idle $(POWER_PLUSARGS)
 $(POWER_DIR)/quarter/window.txt: $(POWER_DIR)/sim/obj/power_sim | $(POWER_DIR)/idle/window.txt
-	$(POWER_ENV) scripts/power/run_activity.sh run quarter
+	$(POWER_ENV) scripts/power/run_activity.sh run quarter $(POWER_PLUSARGS)
 $(POWER_DIR)/workload/window.txt: $(POWER_DIR)/sim/obj/power_sim | $(POWER_DIR)/quarter/window.txt
-	$(POWER_ENV) scripts/power/run_activity.sh run workload
+	$(POWER_ENV) scripts/power/run_activity.sh run workload $(POWER_PLUSARGS)
 
 $(POWER_DIR)/power_report.txt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/window.txt) \
                                scripts/power/power_report.tcl $(COMMON) constraints/func.sdc constraints/common.tcl

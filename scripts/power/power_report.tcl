@@ -232,7 +232,7 @@ proc window_field {file key} {
     set handle [open $file]
     set text [read $handle]
     close $handle
-    if {![regexp -line "^$key (\\S+)" $text -> value]} {
+    if {![regexp -line "^$key (.+)\$" $text -> value]} {
         fail "$file has no $key"
     }
     return $value
@@ -248,6 +248,9 @@ foreach run $runs {
     }
     dict set figures $run window_s $window_s
     dict set figures $run source $source
+    dict set figures $run bench [window_field $out/$run/window.txt bench]
+    dict set figures $run first_step [window_field $out/$run/window.txt first_step]
+    dict set figures $run cases [window_field $out/$run/window.txt cases]
 
     read_vcd -scope power_top/u_bench/dut $out/$run/activity.vcd.gz
 
@@ -268,6 +271,8 @@ foreach run $runs {
         fail "$run: only [format %.1f [expr {100 * $coverage}]]% of $pins leaf pins have activity from the dump"
     }
     dict set figures $run coverage $coverage
+
+    report_power > $out/$run/report_power.txt
 
     foreach inst $leaves {
         set name [get_full_name $inst]
@@ -434,6 +439,12 @@ line "Kinsale-SIC power, typical corner 1.20 V 25 C"
 line "netlist $netlist, parasitics $parasitics"
 if {$spef eq ""} {
     line "These figures are estimates: no extracted parasitics."
+}
+line ""
+foreach run $runs {
+    set steps [expr {round([dict get $figures $run window_s] / (61440 * $core_period))}]
+    set first [dict get $figures $run first_step]
+    line "$run: steps $first to [expr {$first + $steps - 1}] of [dict get $figures $run cases], bench [dict get $figures $run bench]"
 }
 line ""
 line [format "%-9s %10s %8s %11s %9s %9s %12s %9s %9s" run window_us activity stdcell_mw clock_mw sram_mw sram_sta_mw core_mw pads_mw]

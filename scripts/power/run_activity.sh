@@ -1,16 +1,6 @@
 #!/usr/bin/env bash
-# Power activity: build the chip testbench on a netlist (or the RTL) and dump whole steps of a run
-#
-#   run_activity.sh build
-#   run_activity.sh run NAME [PLUSARGS...]      NAME is the bench's test (idle, quarter, workload, bist)
-#
-# POWER_NETLIST  netlist to simulate, or "rtl" (default build/kinsale/synth/kinsale_chip.v)
-# POWER_TAG      folder under build/power for this netlist (default: the netlist's stage folder, or rtl)
-# POWER_CASES    case folder handed to the bench (default tests/cases)
-# POWER_FIRST_STEP, POWER_STEPS   step window (default the last two judged steps; never step 0)
-# POWER_SEED     start from a random state with this seed (default: all zeros, as the bench build)
-# POWER_ALLOW_FAIL=1  keep the activity of a run whose bench fails (marked in window.txt and the report)
-# POWER_JOBS     cores for the build (default 4); a run uses the simulator, the cropper and gzip
+# Power activity: the chip testbench on a netlist (or the RTL), dumped over whole steps of one run
+# usage: run_activity.sh build | run NAME [PLUSARGS...]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -19,6 +9,7 @@ fail() {
     exit 1
 }
 
+# POWER_NETLIST is a netlist or "rtl"; POWER_TAG names its folder under build/power
 netlist=${POWER_NETLIST:-build/kinsale/synth/kinsale_chip.v}
 if [ "$netlist" = rtl ]; then
     tag=${POWER_TAG:-rtl}
@@ -101,6 +92,7 @@ run() {
     period_ns=$(design_field "d['clocks'][0]['period_ns']")
     local period_ps
     period_ps=$(python3 -c "print(round($period_ns * 1000))")
+    # step window, by default the last two judged steps; POWER_CYCLES gives a cycle window instead
     local window=(+power_first_step="${POWER_FIRST_STEP:-0}" +power_steps="${POWER_STEPS:-2}")
     local cycles=$((${POWER_STEPS:-2} * 61440))
     if [ -n "${POWER_CYCLES:-}" ]; then
@@ -128,6 +120,7 @@ run() {
     ) &
     local cropper=$!
 
+    # all-zero start as in the bench build, or a random one with POWER_SEED
     local start=()
     if [ -n "${POWER_SEED:-}" ]; then
         start=(+verilator+rand+reset+2 +verilator+seed+"$POWER_SEED")
@@ -146,6 +139,7 @@ run() {
     grep -q "^POWER FAIL" "$dir/sim.log" && fail "$name: $(grep -m1 '^POWER FAIL' "$dir/sim.log")"
     local verdict=pass
     if ! grep -q "^BENCH PASS" "$dir/sim.log" || grep -q "^BENCH FAIL" "$dir/sim.log"; then
+        # POWER_ALLOW_FAIL=1 keeps the activity of a failing run, marked in window.txt
         [ "${POWER_ALLOW_FAIL:-0}" = 1 ] || fail "$name: the bench did not pass (status $status), see $dir/sim.log"
         verdict="FAIL, $(grep -c '^BENCH FAIL' "$dir/sim.log") failed checks, first: $(grep -m1 '^BENCH FAIL' "$dir/sim.log")"
         echo "power: $name kept although the bench failed ($verdict)" >&2
@@ -159,6 +153,7 @@ run() {
         echo "source $(cat "$sim/source.txt")"
         echo "source_sha256 $(cat "$sim/source.sha256")"
         echo "bench $verdict"
+        echo "cases ${POWER_CASES:-tests/cases}"
         echo "period_ps $period_ps"
         echo "window_ps $window_ps"
         grep "^POWER window_\|^POWER case_steps\|^POWER first_step" "$dir/sim.log" | sed 's/^POWER //'
