@@ -57,7 +57,17 @@ cells after the stage, SRAMs excluded.
      - not run
      - not run
      - 1.266 (60,151 cells, 55.3% utilization)
+   * - power-1
+     - 3bb0cc7, working tree
+     - synthesis, activity of three bench runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - idle 64.4%, quarter 79.2% of full load (estimate)
 
 The records below cover the runs that decided something.
 
 * `Trial placement <trial_placement.rst>`_ (place-1, place-2, place-3)
+* `Power estimate <power_estimate.rst>`_ (power-1)

@@ -40,8 +40,8 @@ Figures come from the run named beside them (runs are listed in
 | routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | set in the flow and held by the floorplan check | place-3 |
 | core supply pads | six VDD and six VSS over all edges | 6 and 6 | place-3 |
 | static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | not measured | open |
-| idle power | standard cells within 16% of full load | not measured | open |
-| quarter-load power | core with SRAMs within 40% of full load | not measured | open |
+| idle power | standard cells within 16% of full load | 64.4%, estimate (synthesized netlist, no parasitics, before the bank 0 fix) | power-1 |
+| quarter-load power | core with SRAMs within 40% of full load | 79.2%, estimate (as above) | power-1 |
 | cells | about 32,000 (ceiling 64,000) | 60,151 after synthesis, with `LANES` = 4 | place-3 |
 | coverage | 90% of lines and branches | passes | `signoff --only mutants,coverage` |
 | mutants | 26 of 30, 14 of 20 in control logic | passes, 4 survivors listed in the run | `signoff --only mutants,coverage` |
@@ -64,7 +64,7 @@ the current netlist, with timing repair after the tree and at global route;
 GDS with seal ring and fill; every sign-off check of the layout; the
 project's own scripts for the scan flush, the four-state reset check, clock
 insertion and skew, IR drop at 1.25 times full load and the idle and
-quarter-load power ratios; memory BIST on the final netlist. A weak burst
+quarter-load power ratios on the final netlist; memory BIST on the final netlist. Both power ratios miss by far in the first estimate (`runs/power_estimate.rst` gives the causes and the microarchitecture changes that follow). A weak burst
 just before a step boundary that a stronger burst of the next step overlaps
 can be lost; the specification lists this under its known limitations.
 
@@ -78,6 +78,7 @@ KLayout, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in
     make synth             # synthesis and the cell count per unit
     make place             # floorplan, pads, macros, scan, power grid, placement
     make check-floorplan   # the placed design against its floorplan and scan targets
+    make power             # idle, quarter and full-load power from the bench's activity
     make ci                # the landing checks (the test command)
     make signoff           # the whole flow and the sign-off run
 
