@@ -192,7 +192,11 @@ The chip sends the 32-bit FIFO words as four bytes each, bits [31:24] first,
 in FIFO order. A message is 16 bytes and an answer 8 bytes. After a host
 reset the chip holds no output credit and waits for the host to grant some.
 The chip counts up to 255 credits, and the host must not grant more than 255
-beyond the bytes it has received.
+beyond the bytes it has received. Once the first byte of a message or answer
+has left, the chip sends its remaining bytes in consecutive host cycles for as
+long as it holds credit. A credit takes effect two host cycles after the
+cycle in which ``host_out_credit`` is high, so a host that keeps three or more
+credits outstanding sees no gap inside a message or answer.
 
 An answer waits for room in the FIFO, and the next packet is not parsed
 until its answer is in the FIFO. The host must therefore grant output credits

@@ -71,3 +71,4 @@ The records below cover the runs that decided something.
 
 * `Trial placement <trial_placement.rst>`_ (place-1, place-2, place-3)
 * `Power estimate <power_estimate.rst>`_ (power-1)
+* `Mutants <mutants.rst>`_

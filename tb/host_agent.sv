@@ -34,6 +34,7 @@ module host_agent (
     int          holdoff = 0;
     bit          phantom_credit = 1'b0;
     int          bytes_received = 0;
+    int          credit_before = 0;
 
     // credit trace after a host reset
     int          cycles_since_rise = 0;
@@ -197,6 +198,11 @@ module host_agent (
                 end else begin
                     take_byte(out_data);
                 end
+            end else if (core_rst_n && core_window == 0 && credit_before >= 3 && (word_bytes != 0 || item_count != 0)) begin
+                // An item streams once begun. The chip counts a grant two
+                // cycles after it, so three outstanding leave it one credit.
+                fail($sformatf("no byte in the middle of %s although the chip held output credit",
+                               item_length == 4 ? "a message" : "an answer"));
             end
             if (core_window > 0 && edge_time > core_fall) begin
                 core_window--;
@@ -204,6 +210,7 @@ module host_agent (
             end
         end
         if (out_outstanding > OUTPUT_CREDIT_MAX) fail("more output credits outstanding than the chip counts");
+        credit_before = host_rst_n ? out_outstanding : 0;
     end
 
 endmodule

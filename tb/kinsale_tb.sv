@@ -5,7 +5,7 @@ module kinsale_tb;
 
     localparam real ADC_PERIOD = 130.2;
     localparam real HOST_PERIOD = 40.0;
-    localparam real CORE_RESET_NS = 1100.0;
+    localparam real CORE_RESET_NS = 100.0;
     localparam real ADC_RESET_NS = 1100.0;
     localparam real HOST_RESET_NS = 330.0;
 

@@ -24,7 +24,7 @@ sign-off run of the layout are open (see below and `signoff/pending`).
 ## Targets
 
 Figures come from the run named beside them (runs are listed in
-`runs/README.rst`); the bench and sign-off figures are from commit 2a27995.
+`runs/README.rst`); the bench, coverage and mutant figures are from the commit that adds `runs/mutants.rst`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -44,7 +44,7 @@ Figures come from the run named beside them (runs are listed in
 | quarter-load power | core with SRAMs within 40% of full load | 79.2%, estimate (as above) | power-1 |
 | cells | about 32,000 (ceiling 64,000) | 60,151 after synthesis, with `LANES` = 4 | place-3 |
 | coverage | 90% of lines and branches | passes | `signoff --only mutants,coverage` |
-| mutants | 26 of 30, 14 of 20 in control logic | passes, 4 survivors listed in the run | `signoff --only mutants,coverage` |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20; survivors in `runs/mutants.rst` | `signoff --only mutants,coverage` |
 
 The planned size was corrected rather than the function cut: the detector's
 bit-true matched-filter history and the canceller's adders are far larger
