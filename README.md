@@ -24,7 +24,7 @@ sign-off run of the layout are open (see below and `signoff/pending`).
 ## Targets
 
 Figures come from the run named beside them (runs are listed in
-`runs/README.rst`); the bench, coverage and mutant figures are from the commit that adds `runs/mutants.rst`.
+`runs/README.rst`); the bench, coverage and mutant figures are from commit 47aaff4. The RTL has not changed since commit 2a27995, so place-3 (built at 7ade632) is of the current RTL.
 
 | target | requirement | measured | run |
 |---|---|---|---|
