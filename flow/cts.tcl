@@ -14,14 +14,27 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en bist_mode}]
 source $platform/setRC.tcl
 set_dont_use $dont_use
-set_routing_layers -signal $min_layer-$max_layer -clock Metal3-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+
+# The platform's clock wire estimate is that of the lower metals; the trunks
+# run on Metal4 and Metal5, whose resistance is a quarter of it.
+set_wire_rc -clock -layer Metal5
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The tree builder moves clock gates towards their registers; the unit gates
+# stay in the south-west cluster, so that a stopped unit stops its trunk too.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_core/u_clk_rst/* [$inst getName]] && [[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_mux2_2}} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # The kit's fanout limit of 8 binds the tree too: clusters of 8 at the leaves,
-# buffers every 100 um along the trunks to the far corner. The dummy loads are
-# left out: with two corners loaded the builder finds no master for them.
+# strong buffers every 300 um along the trunks from the south-west cluster.
+# The dummy loads are left out: with two corners loaded the builder finds no
+# master for them.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -37,7 +50,7 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en bist_mode}]
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,clone"
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -14,10 +14,11 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en bist_mode}]
 source $platform/setRC.tcl
+set_wire_rc -clock -layer Metal5
 set_dont_use $dont_use
 
 # Metal2 holds the SRAM pins and most cell pins, so it is derated the most.
-set_routing_layers -signal $min_layer-$max_layer -clock Metal3-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -95,6 +96,14 @@ foreach clock [get_clocks *] {
 write_db $reports/global_route.odb
 
 detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -droute_end_iter 64 -verbose 1
+
+# Detailed routing leaves some long nets over the antenna ratio: diodes and
+# another routing pass, at most three rounds.
+for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antenna.rpt]} {incr round} {
+    repair_antennas -iterations 5 -ratio_margin 10
+    check_placement
+    detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+}
 check_antennas -report_file $reports/antenna.rpt
 
 write_db [stage_file route]

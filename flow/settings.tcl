@@ -1,4 +1,4 @@
-# Kit files and stage settings, shared by the Yosys and OpenROAD scripts
+# Kit files and stage settings for the Yosys and OpenROAD scripts
 
 set design $::env(DESIGN)
 set threads $::env(THREADS)
@@ -71,11 +71,12 @@ set place_density 0.62
 set setup_margin 0.05
 set hold_margin 0.05
 
-# clock tree, within the kit's fanout limit of 8
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# clock tree, within the kit's fanout limit of 8, routed on Metal4 and Metal5
+set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 300
+set clock_layers Metal4-Metal5
 
 # routing
 set min_layer $::env(MIN_ROUTING_LAYER)
