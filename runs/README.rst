@@ -57,6 +57,15 @@ cells after the stage, SRAMs excluded.
      - not run
      - not run
      - 1.266 (60,151 cells, 55.3% utilization)
+   * - cts-1
+     - 2a27995 (flow at the commit that adds it)
+     - clock tree
+     - -0.030
+     - not read
+     - +0.050 (fast)
+     - not run
+     - not run
+     - not read
    * - power-1
      - 3bb0cc7, working tree
      - synthesis, activity of three bench runs

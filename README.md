@@ -18,8 +18,8 @@ The picture is the placed design of run place-3 (commit 7ade632): banks 0 to
 channels, the message FIFO at the north of the spine.
 
 **Status: not signed off.** The RTL, bench, constraints and the flow through
-placement are complete at full size. Clock tree, routing, GDS and the
-sign-off run of the layout are open (see below and `signoff/pending`).
+placement are complete at full size. The clock tree runs with -0.030 ns of
+setup slack left; routing, GDS and the sign-off run of the layout are open (see below and `signoff/pending`).
 
 ## Targets
 
@@ -29,8 +29,8 @@ Figures come from the run named beside them (runs are listed in
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | 16 packets per 4,096-sample step, sustained | 16 (lowest over 5 measured steps) | `signoff --only design,bench`, run test=workload |
-| timing, slow corner, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | +0.020 ns placed; -0.634 ns after the tree on an earlier netlist | place-3; place-2 |
-| timing, fast corner, hold | 50 ps uncertainty | +0.050 ns after the tree on an earlier netlist | place-2 |
+| timing, slow corner, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | +0.020 ns placed; -0.030 ns after the clock tree (flow's own timing, propagated clocks) | place-3; cts-1 |
+| timing, fast corner, hold | 50 ps uncertainty | +0.050 ns after the clock tree | cts-1 |
 | port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | in the SDC; the early sign-off run passes sdc and constrained | `signoff --early`, place-3 |
 | clock insertion delay | at most 3.5 ns from the pad | not measured | open |
 | clock skew | at most 0.6 ns | not measured | open |
