@@ -32,8 +32,8 @@ Figures come from the run named beside them (runs are listed in
 | timing, slow corner, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | +0.020 ns placed; -0.030 ns after the clock tree (flow's own timing, propagated clocks) | place-3; cts-1 |
 | timing, fast corner, hold | 50 ps uncertainty | +0.050 ns after the clock tree | cts-1 |
 | port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | in the SDC; the early sign-off run passes sdc and constrained | `signoff --early`, place-3 |
-| clock insertion delay | at most 3.5 ns from the pad | not measured | open |
-| clock skew | at most 0.6 ns | not measured | open |
+| clock insertion delay | at most 3.5 ns from the pad | mean about 2.9 ns, up to 3.6 ns, from the tree builder's report (own script not written) | cts-1 |
+| clock skew | at most 0.6 ns | about 2 ns between units from the tree builder's report (own script not written) | cts-1 |
 | modes | func, scan_shift, mbist | an SDC each; all three timed in the early run | `signoff --early`, place-3 |
 | die | rectangular, aspect within 1.2:1, 68 pads | 2,932 x 2,827 um, aspect 1.04, 68 pads | place-3 |
 | core utilization | 53% | 55.3% at placement (core sized for 53% of the synthesized area) | place-3 |
