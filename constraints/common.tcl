@@ -19,23 +19,23 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-source /opt/signoff/sdc.tcl
-
 # The rest holds where the ADC and host clocks run (func and mbist); scan
 # shift has its own budgets.
 if {[llength [get_clocks -quiet host_clk]]} {
 
+    # The pad budgets count from the clock pad's edge, as the board sees
+    # them, so the input registers' clock insertion is hold that the flow
+    # repairs with delay cells on the inputs.
+
     # ADC interface
-    set adc_outside [at_mean_arrival adc_clk]
-    set_input_delay {*}$adc_outside -max 58.0 [get_ports {adc_i[*] adc_q[*]}]
-    set_input_delay {*}$adc_outside -min 0.0 [get_ports {adc_i[*] adc_q[*]}]
+    set_input_delay -clock adc_clk -max 58.0 [get_ports {adc_i[*] adc_q[*]}]
+    set_input_delay -clock adc_clk -min 0.0 [get_ports {adc_i[*] adc_q[*]}]
 
     # host link
-    set host_outside [at_mean_arrival host_clk]
-    set_input_delay {*}$host_outside -max 16.0 [get_ports {host_in_data[*] host_in_valid host_out_credit}]
-    set_input_delay {*}$host_outside -min 0.0 [get_ports {host_in_data[*] host_in_valid host_out_credit}]
-    set_output_delay {*}$host_outside -max 16.0 [get_ports {host_out_data[*] host_out_valid host_in_credit}]
-    set_output_delay {*}$host_outside -min 0.0 [get_ports {host_out_data[*] host_out_valid host_in_credit}]
+    set_input_delay -clock host_clk -max 16.0 [get_ports {host_in_data[*] host_in_valid host_out_credit}]
+    set_input_delay -clock host_clk -min 0.0 [get_ports {host_in_data[*] host_in_valid host_out_credit}]
+    set_output_delay -clock host_clk -max 16.0 [get_ports {host_out_data[*] host_out_valid host_in_credit}]
+    set_output_delay -clock host_clk -min 0.0 [get_ports {host_out_data[*] host_out_valid host_in_credit}]
 
     # Resets are asynchronous at the pads and reach only their synchronizers,
     # so we bound each pad-to-synchronizer path to one core period and drop hold.

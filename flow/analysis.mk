@@ -9,7 +9,7 @@ FINAL_DB         ?= $(call stage_db,final)
 FINAL_SPEF       ?= $(BUILD)/final/$(DESIGN).spef
 FINAL_NETLIST    ?= $(BUILD)/final/$(DESIGN).v
 
-.PHONY: clock-report utilization power-final power-final-sim power-bist ir-125
+.PHONY: clock-report utilization power-final power-final-sim power-bist ir-125 signal-layers
 
 # core_clk tree, one session per corner; CLOCK_STAGE=cts reads the tree
 # database with placement parasitics
@@ -113,4 +113,16 @@ ir-125:
 	        grep -q '^ir: FAIL' $(ANALYSIS)/ir/ir_drop.log || \
 	            echo "ir: FAIL openroad stopped (status $$code), see $(ANALYSIS)/ir/ir_drop.log"; \
 	        exit 1; \
+	    fi
+
+# signal and clock wires above the top routing layer (the ports stand on the
+# bond pads on TopMetal2 and are counted apart)
+LAYERS_DB ?= $(FINAL_DB)
+
+signal-layers:
+	@mkdir -p $(ANALYSIS)
+	@LAYERS_DB=$(LAYERS_DB) LAYERS_TOP=$(LAYERS_TOP) $(ANALYSIS_RUN) scripts/route/signal_layers.tcl > $(ANALYSIS)/signal_layers.log 2>&1; \
+	    code=$$?; grep -E '^signal_layers:' $(ANALYSIS)/signal_layers.log; \
+	    if [ $$code -ne 0 ] || ! grep -q '^signal_layers: PASS' $(ANALYSIS)/signal_layers.log; then \
+	        grep -q '^signal_layers: FAIL' $(ANALYSIS)/signal_layers.log || echo "signal_layers: FAIL openroad stopped (status $$code)"; exit 1; \
 	    fi

@@ -16,9 +16,9 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 
-# The platform's clock wire estimate is that of the lower metals; the trunks
-# run mostly on Metal4 and Metal5, whose resistance is a quarter of it.
-set_wire_rc -clock -layer Metal5
+# The platform's clock wire estimate is that of the lower metals; the clock
+# nets are routed on Metal4 and Metal5 only (settings).
+set_wire_rc -clock -resistance $clock_wire_res -capacitance $clock_wire_cap
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -60,17 +60,23 @@ foreach gate $cluster_gates {
     }
 }
 detailed_placement
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_max_wire
+detailed_placement
+
+# The builder's upper levels can drive 16 or 32 tree buffers from one buffer.
+source flow/clock_balance.tcl
+estimate_parasitics -placement
+split_clock_fanout $cts_cluster_size
 detailed_placement
 
 # The tree builder balances the subtrees behind separate gates only coarsely,
 # and the units sit at very different distances from the root. Each leaf tree
 # (one whose sinks are registers and SRAM clock pins, with no gate below it)
-# gets a chain of buffers ahead of its root buffer until the centre of its
-# arrival range at the slow corner is that of the latest leaf tree.
-source flow/clock_balance.tcl
+# gets a chain of buffers ahead of its root buffer until its earliest sink is
+# within the balance window of the latest sink of its clock, at the slow
+# corner. Each clock is balanced on its own.
 estimate_parasitics -placement
-balance_leaf_trees $clock_balance_tolerance
+balance_leaf_trees $clock_balance_window
 detailed_placement
 
 # Port budgets now count from the tree's mean arrival, so the constraints are
@@ -91,15 +97,7 @@ report_clock_skew > $reports/skew.rpt
 report_clock_latency > $reports/latency.rpt
 report_checks -path_delay max -group_path_count 5 -corner slow -digits 3 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 5 -corner fast -digits 3 > $reports/hold.rpt
-foreach clock [get_clocks *] {
-    set name [get_name $clock]
-    foreach {corner delay} {slow max fast min} {
-        set path [find_timing_paths -path_group $name -path_delay $delay -corner $corner -group_path_count 1]
-        if {$path ne ""} {
-            puts [format "cts: %s %s %s slack %.3f ns" $name $corner [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $path slack]]
-        }
-    }
-}
+report_stage_slack cts
 report_design_area
 
 write_db [stage_file cts]

@@ -1,4 +1,14 @@
-# Timing ECO on the routed database, judged on extracted parasitics
+# Timing ECO on the routed database, judged on extracted parasitics.
+#
+# repair_timing cannot run on this database: with no global route in the
+# session its first resize stops inside the global router's database callback
+# (signal 11), and after a global route in the session it fails to build the
+# already routed nets from global routes (RSZ-0074). The ECO therefore makes
+# its own moves with the netlist editing commands, which leave the router
+# alone: a delay cell ahead of each register input that misses hold at the
+# fast corner, and one drive step up (or an output buffer) for the slowest
+# gate of each path that misses setup at the slow corner. The nets whose pins moved lose their wires
+# and are routed again; every other net keeps its routing.
 source flow/settings.tcl
 set_thread_count $threads
 
@@ -12,37 +22,21 @@ foreach lib $fast_libs {
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports {scan_en bist_mode}]
 source $platform/setRC.tcl
-set_wire_rc -clock -layer Metal5
 set_dont_use $dont_use
 set reports $build/eco
 file mkdir $reports
 
-proc report_slack {label} {
-    foreach clock [get_clocks *] {
-        set name [get_name $clock]
-        foreach {corner delay} {slow max fast min} {
-            set path [find_timing_paths -path_group $name -path_delay $delay -corner $corner -group_path_count 1]
-            if {$path ne ""} {
-                puts [format "eco: %s %s %s %s slack %.3f ns" $label $name $corner [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $path slack]]
-            }
-        }
-    }
-}
-
-# Fillers come out ahead of extraction: removing cells with the parasitics
-# loaded crashed the repair that follows.
+# Fillers come out ahead of extraction, so that the new cells find room.
 remove_fillers
 
-# extracted parasitics of the routed database
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $reports/route.spef
 read_spef -corner slow $reports/route.spef
 read_spef -corner fast $reports/route.spef
-report_slack routed
+report_stage_slack "eco: routed"
 
-# where each net's pins stand, to find the nets that the repair touches
+# where each net's pins stand, to find the nets that the ECO touches
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -58,13 +52,155 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
 }
 
-# The repair estimates the nets that it changes from their placement, and the
-# rest keep their extracted parasitics. Repair on global-route estimates fails
-# here (RSZ-0074), because the antenna rounds changed nets after the global
-# route that the database keeps.
-repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer"
-repair_timing -hold -hold_margin $hold_margin
+set eco_log [open $reports/eco_moves.txt w]
+set eco_count 0
+
+# The new nets have no extracted parasitics and are timed on pin loads only:
+# they are a few microns long, beside the pin that they feed.
+proc pin_location {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Hold: a delay cell ahead of each register or SRAM input that misses at the
+# fast corner, chosen by the deficit, where the slow-corner setup slack leaves
+# room.
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# their delays at the fast corner and the slow corner, ns (lower bounds)
+set hold_fast {0.15 0.25 0.35}
+set hold_slow {0.45 0.75 1.05}
+set hold_skipped {}
+for {set round 0} {$round < 4} {incr round} {
+    # Path ends go stale once the netlist changes: read them all first.
+    set failing {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+            -group_path_count 2000 -endpoint_path_count 1] {
+        lappend failing [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    set inserted 0
+    foreach item $failing {
+        lassign $item name slack
+        set pin [get_pins -quiet $name]
+        set port [lindex [split $name /] end]
+        set macro [expr {$pin ne "" && [string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]}]
+        if {$pin eq "" || !($port in {D SCD} || ($macro && ![string match *CLK* $port]))} {
+            lappend hold_skipped "$name not a register or SRAM data input"
+            continue
+        }
+        set deficit [expr {$hold_margin - $slack}]
+        set setup_slack [get_property $pin slack_max]
+        set choice -1
+        for {set i 0} {$i < [llength $hold_cells]} {incr i} {
+            if {[lindex $hold_slow $i] > $setup_slack - $setup_margin} break
+            set choice $i
+            if {[lindex $hold_fast $i] >= $deficit} break
+        }
+        if {$choice < 0} {
+            lappend hold_skipped [format "%s hold %.3f, setup slack %.3f leaves no room" $name $slack $setup_slack]
+            continue
+        }
+        set cell [lindex $hold_cells $choice]
+        insert_buffer -load_pins $pin -buffer_cell $cell -location [pin_location $pin] \
+            -buffer_name eco_hold_$eco_count -net_name eco_hold_net_$eco_count
+        puts $eco_log [format "hold round %d: %s before %s (hold %.3f, setup %.3f)" $round $cell $name $slack $setup_slack]
+        incr eco_count
+        incr inserted
+    }
+    puts "eco: hold round $round, $inserted delay cells"
+    if {$inserted == 0} break
+}
+
+# Setup: the gate with the longest stage delay on each failing path goes up
+# one drive step, kept only where the path's slack improves, or gets a buffer
+# on its output where the kit has no stronger cell of its function.
+proc stronger_cell {master} {
+    if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base drive]} {
+        return ""
+    }
+    foreach next {2 4 8 16} {
+        if {$next <= $drive} continue
+        set cells [get_lib_cells -quiet */${base}_$next]
+        if {[llength $cells] && ![get_property [lindex $cells 0] dont_use]} {
+            return ${base}_$next
+        }
+    }
+    return ""
+}
+set eco_buffer sg13g2_buf_4
+set setup_tried [dict create]
+for {set round 0} {$round < 6} {incr round} {
+    set failing {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
+            -group_path_count 500 -endpoint_path_count 1] {
+        set points {}
+        foreach point [get_property $path points] {
+            lappend points [list [get_full_name [get_property $point pin]] [get_property $point arrival]]
+        }
+        lappend failing [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $points]
+    }
+    set resized 0
+    foreach item $failing {
+        lassign $item endpoint_name slack points
+        set worst_delay 0
+        set worst_inst ""
+        set previous ""
+        foreach point $points {
+            lassign $point pin_name arrival
+            set pin [get_pins -quiet $pin_name]
+            if {$previous ne "" && $pin ne "" && [get_property $pin direction] eq "output"} {
+                set inst [get_cells -of_objects $pin]
+                set master [get_property $inst ref_name]
+                set delay [expr {$arrival - $previous}]
+                if {![string match *df* $master] && ![string match RM_* $master] && \
+                        ![dict exists $setup_tried [get_full_name $inst]] && $delay > $worst_delay} {
+                    set worst_delay $delay
+                    set worst_inst $inst
+                }
+            }
+            set previous $arrival
+        }
+        if {$worst_inst eq ""} continue
+        set name [get_full_name $worst_inst]
+        dict set setup_tried $name 1
+        set master [get_property $worst_inst ref_name]
+        set stronger [stronger_cell $master]
+        set endpoint [get_pins $endpoint_name]
+        if {$stronger eq ""} {
+            # no stronger cell of this function: a buffer takes its load
+            set output [lindex [get_pins -of_objects $worst_inst -filter "direction == output"] 0]
+            set net [get_nets -of_objects $output]
+            insert_buffer -net $net -buffer_cell $eco_buffer -location [pin_location $output] \
+                -buffer_name eco_setup_$eco_count -net_name eco_setup_net_$eco_count
+            set after [get_property $endpoint slack_max]
+            puts $eco_log [format "setup round %d: %s after %s %s (%.3f to %.3f at %s)" $round $eco_buffer $name $master $slack $after $endpoint_name]
+            incr eco_count
+            incr resized
+            continue
+        }
+        replace_cell $worst_inst $stronger
+        set after [get_property $endpoint slack_max]
+        if {$after <= $slack} {
+            replace_cell $worst_inst $master
+            continue
+        }
+        puts $eco_log [format "setup round %d: %s %s to %s (%.3f to %.3f at %s)" $round $name $master $stronger $slack $after $endpoint_name]
+        incr eco_count
+        incr resized
+    }
+    puts "eco: setup round $round, $resized gates sized up"
+    if {$resized == 0} break
+}
+foreach line $hold_skipped {
+    puts $eco_log "hold skipped: $line"
+}
+close $eco_log
+report_stage_slack "eco: moved"
+
+# The new and larger cells are legalized; the cells that this moves get their
+# nets routed again too.
 detailed_placement
+check_placement -verbose
 
 set touched 0
 foreach net [$block getNets] {
@@ -76,11 +212,9 @@ foreach net [$block getNets] {
     }
     incr touched
 }
-puts "eco: $touched nets rerouted"
+puts "eco: $eco_count moves, $touched nets rerouted"
 
-# Fresh guides for the nets without wires; the others keep their routing.
-# The router's settings come only now: set before the repair, they left the
-# router watching the database without a grid, and the first resize crashed.
+# Guides for the nets without wires; the others keep their routing.
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

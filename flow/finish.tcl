@@ -33,13 +33,5 @@ report_checks -path_delay max -group_path_count 5 -corner slow -digits 3 > $repo
 report_checks -path_delay min -group_path_count 5 -corner fast -digits 3 > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 report_clock_skew > $reports/skew.rpt
-foreach clock [get_clocks *] {
-    set name [get_name $clock]
-    foreach {corner delay} {slow max fast min} {
-        set path [find_timing_paths -path_group $name -path_delay $delay -corner $corner -group_path_count 1]
-        if {$path ne ""} {
-            puts [format "final: %s %s %s slack %.3f ns" $name $corner [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $path slack]]
-        }
-    }
-}
+report_stage_slack final
 report_design_area

@@ -24,10 +24,13 @@ for gds in [platform + "/gds/sg13g2_stdcell.gds", platform + "/gds/sg13g2_io.gds
             sram + "/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds"]:
     layout.read(gds)
 
+# Library cells that the design does not place stay as extra top cells, which
+# the seal ring script refuses: prune every top cell but the chip.
 top = layout.cell(design)
-for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and cell.is_empty() and cell.is_top():
-        layout.delete_cell(cell.cell_index())
+for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
+    layout.prune_cell(cell.cell_index(), -1)
+if len(layout.top_cells()) != 1:
+    raise RuntimeError("gds: more than one top cell after pruning")
 layout.write(folder + "/" + design + "_core.gds")
 
 # die size for the seal ring

@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en bist_mode}]
 source $platform/setRC.tcl
-set_wire_rc -clock -layer Metal5
+set_wire_rc -clock -resistance $clock_wire_res -capacitance $clock_wire_cap
 set_dont_use $dont_use
 
 # Metal2 holds the SRAM pins and most cell pins, so it is derated the most.
@@ -70,10 +70,16 @@ detailed_placement
 
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+report_stage_slack "global_route: routed"
+
+# Repair on global-route parasitics; the nets that it changes are routed again
+# incrementally. The antenna diodes and the routed wires load some nets past
+# their slew and capacitance limits, so design repair comes first.
+global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 
 repair_antennas -iterations 5 -ratio_margin 30
@@ -86,14 +92,6 @@ global_connect
 
 # timing at global route, and a checkpoint ahead of the long detailed route
 estimate_parasitics -global_routing
-foreach clock [get_clocks *] {
-    set name [get_name $clock]
-    foreach {corner delay} {slow max fast min} {
-        set path [find_timing_paths -path_group $name -path_delay $delay -corner $corner -group_path_count 1]
-        if {$path ne ""} {
-            puts [format "global_route: %s %s %s slack %.3f ns" $name $corner [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $path slack]]
-        }
-    }
-}
+report_stage_slack global_route
 write_db [stage_file global_route]
 

@@ -65,13 +65,31 @@ foreach inst [$block getInsts] {
         lappend clock_cells $inst
     }
 }
-set side [expr {int(ceil(sqrt([llength $clock_cells])))}]
-set index 0
+# The host clock's mux and gates stand beside the host_clk pad at the north
+# end of the west side instead: in the south-west cluster its tree crossed
+# the die twice.
+set host_cells {}
+set core_cells {}
 foreach inst $clock_cells {
+    if {[string match u_core/u_clk_rst/*host* [$inst getName]]} {
+        lappend host_cells $inst
+    } else {
+        lappend core_cells $inst
+    }
+}
+set side [expr {int(ceil(sqrt([llength $core_cells])))}]
+set index 0
+foreach inst $core_cells {
     $inst setLocation [expr {$cluster_x + ($index % $side) * $step}] [expr {$cluster_y + ($index / $side) * $step}]
     incr index
 }
-puts "place: [llength $clock_cells] clock gates and muxes in the south-west cluster"
+set host_y [expr {[$core yMax] - [ord::microns_to_dbu 40.0]}]
+set index 0
+foreach inst $host_cells {
+    $inst setLocation [expr {$cluster_x + $index * $step}] $host_y
+    incr index
+}
+puts "place: [llength $core_cells] clock gates and muxes in the south-west cluster, [llength $host_cells] at the host clock pad"
 
 # one tie cell for each load, next to it
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI

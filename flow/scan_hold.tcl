@@ -13,7 +13,7 @@ foreach lib $fast_libs {
 set ::clock_tree_built 1
 read_sdc constraints/scan_shift.sdc
 source $platform/setRC.tcl
-set_wire_rc -clock -layer Metal5
+set_wire_rc -clock -resistance $clock_wire_res -capacitance $clock_wire_cap
 set_dont_use $dont_use
 
 # Only hold is repaired here: at 50 ns shift setup has room, and the

@@ -75,11 +75,25 @@ set hold_margin 0.05
 set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+# A shorter distance (150 um) put more buffers in series on the trunks and
+# made the latest sink 0.7 ns later.
 set cts_buffer_distance 300
+# longest clock wire between repeaters, for a clock-pin slew well under the
+# limit of 150 ps at the typical corner
+set clock_max_wire 800
 set clock_cluster_pitch 12.0
 set clock_delay_buffer sg13g2_buf_4
-set clock_balance_tolerance 0.05
-set clock_layers Metal3-Metal5
+# Leaf trees of one clock are aligned so that all their sinks fall within this
+# window at the slow corner on placement parasitics, below the 0.6 ns skew
+# limit by the difference between estimated and extracted clock wires.
+set clock_balance_window 0.30
+# Clock nets are routed on Metal4 and Metal5 only, and estimated with the mean
+# of the two layers' correlated resistance and capacitance per micron: the
+# lower layers' resistance, which routed trunks took before, is up to 2.3
+# times this.
+set clock_layers Metal4-Metal5
+set clock_wire_res [expr {(6.31424e-04 + 6.84051e-04) / 2}]
+set clock_wire_cap [expr {(1.66454e-04 + 8.57431e-05) / 2}]
 
 # routing
 set min_layer $::env(MIN_ROUTING_LAYER)
@@ -97,4 +111,29 @@ if {[info exists ::env(BUILD)]} {
 proc stage_file {stage {ext odb}} {
     global build design
     return $build/$stage/$design.$ext
+}
+
+# Worst slack by clock and corner, then over every path group: clock gating
+# and recovery checks fall in groups of their own.
+proc report_stage_slack {stage} {
+    foreach {corner delay} {slow max fast min} {
+        set check [expr {$delay eq "max" ? "setup" : "hold"}]
+        foreach clock [get_clocks *] {
+            set name [get_name $clock]
+            set path [find_timing_paths -path_group $name -path_delay $delay -corner $corner -group_path_count 1]
+            if {$path ne ""} {
+                puts [format "%s: %s %s %s slack %.3f ns" $stage $name $corner $check [get_property $path slack]]
+            }
+        }
+        set worst ""
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+            if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+                set worst $path
+            }
+        }
+        if {$worst ne ""} {
+            puts [format "%s: all groups %s %s slack %.3f ns at %s" $stage $corner $check \
+                [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+        }
+    }
 }

@@ -100,3 +100,11 @@ modes = ["mbist"]
 from = ["u_core.u_msg_fifo.u_ram.u_macro.B_DOUT"]
 to = ["u_core.u_msg_fifo.u_collar.mismatch_reg"]
 reason = "in BIST the FIFO macro clocks port B from B_BIST_CLK, which is the core clock, while its Liberty view relates B_DOUT to B_CLK only"
+
+# Scan replacement and stitching come after synthesis: compared in functional
+# mode, with the shift enable low and the scan-out multiplexers on their
+# functional inputs.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flip-flops, chains and lockup latches are added by the scan and stitch stages after synthesis, and the scan-out multiplexers of host_out_data take the chain ends only then"

@@ -58,8 +58,9 @@ if {$spef ne ""} {
     set parasitics "extracted ($spef)"
 } else {
     source $platform/setRC.tcl
+    set_wire_rc -clock -resistance $clock_wire_res -capacitance $clock_wire_cap
     estimate_parasitics -placement
-    set parasitics "placement estimate"
+    set parasitics "placement estimate, clock wires as in the flow"
 }
 
 # clock sinks: register clock pins and the SRAMs' functional clock pins
