@@ -116,6 +116,13 @@ them.
      - memory BIST at 115.2 MHz on ``core_clk``
 
 The three pins are static and may change only while ``core_rst_n`` is low.
+
+The interface budgets are counted at the pins, from the edge of the clock at
+its own pad: the ADC inputs may change from 0 to 58 ns after an ``adc_clk``
+edge, and the host link inputs and outputs from 0 to 16 ns after a
+``host_clk`` edge, with 10 pF on each output. In scan shift every data pin
+has 0 to 20 ns from the ``core_clk`` edge. The input registers' clock
+insertion delay is covered on chip by delay cells on the inputs.
 In ``test_mode`` the ADC and host domains are clocked from ``core_clk``,
 each reset comes straight from its pad, and the eight scan chains run from
 ``adc_i[7:0]`` to ``host_out_data[7:0]``. The SDC of each mode holds these

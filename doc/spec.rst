@@ -1002,7 +1002,18 @@ unit stops its whole branch. The ungated clock runs to the bank channels,
 where each bank has a gate, and to the small always-clocked logic
 (gate enables, rotation and step counters, synchronizers). Each branch
 leaves the cluster as a buffered trunk on Metal4 and Metal5, and the tree
-builder balances the local tree at its end.
+builder builds the local tree at its end. Clock nets are routed on Metal4
+and Metal5 only, so the estimate before routing uses those layers' wire
+resistance and capacitance.
+
+The tree builder balances the branches behind different gates only
+coarsely. After it, the flow aligns each clock on its own: the latest sink
+of the clock sets a window of 0.3 ns (estimated, slow corner), and every
+local tree, then every leaf buffer, whose earliest sink lies before the
+window gets a chain of buffers ahead of it, as long as its latest sink stays
+within the clock's latest. A tree buffer that drives more than eight others
+gets one more level, split by location, to stay within the kit's fanout
+limit of 8.
 
 The spine pipes of ``bank_array``, which carry a read's grant, parity and
 blanking to its spine register four cycles later, run on the gated clock of
@@ -1011,8 +1022,10 @@ That gate is open from the unit's first request until its last word has
 arrived, so the pipes stop with the unit, and the rotation counter is left
 as the only per-cycle register of the bank array besides ``ring_full``.
 
-The host clock has two gates of its own in the same cluster, behind
-``u_host_clk_mux``. ``u_cg_host_rx`` clocks the input buffer, the packet
+The host clock has two gates of its own, behind ``u_host_clk_mux``. The mux
+and both gates stand beside the ``host_clk`` pad at the north end of the
+west side, since in the south-west cluster the host tree crossed the die
+twice. ``u_cg_host_rx`` clocks the input buffer, the packet
 parser and the four entries of the configuration FIFO, and opens only in a
 cycle in which a byte enters the buffer, a byte is taken from it or a
 packet is handed to the FIFO. ``u_cg_host_tx`` clocks the output shift

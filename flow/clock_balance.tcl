@@ -56,10 +56,12 @@ proc leaf_trees {} {
 
 # Buffers for a tree or leaf whose sinks span low to high: the earliest is
 # brought to the window's start to the nearest buffer, while the latest stays
-# within the clock's latest at a buffer's upper delay.
+# within the clock's latest at a buffer's upper delay. A chain ahead of a root
+# whose input wire is long took 0.19 ns a buffer, so the rounds approach the
+# latest sink from below.
 proc buffers_to_add {top window low high} {
     set nominal 0.13
-    set upper 0.15
+    set upper 0.20
     set wanted [expr {round(($top - $window - $low) / $nominal)}]
     set room [expr {int(floor(($top - $high) / $upper))}]
     return [expr {max(0, min($wanted, $room))}]
@@ -76,7 +78,7 @@ proc balance_leaf_trees {window} {
     foreach tree $trees {
         lappend clocks [tree_clock [lindex $tree 1]]
     }
-    for {set round 0} {$round < 8} {incr round} {
+    for {set round 0} {$round < 10} {incr round} {
         set ranges [lmap tree $trees {arrival_range [lindex $tree 1]}]
         if {$round == 0} {
             set latest [dict create]
@@ -112,7 +114,7 @@ proc balance_leaf_trees {window} {
 
     # A tree that spans a wide area keeps early sinks below its root: the same
     # rule then applies to each leaf buffer, the tree buffer that drives sinks.
-    for {set round 0} {$round < 6} {incr round} {
+    for {set round 0} {$round < 10} {incr round} {
         set changed 0
         foreach tree $trees clock $clocks {
             set top [dict get $latest $clock]

@@ -30,10 +30,15 @@ file mkdir $reports
 # Fillers come out ahead of extraction, so that the new cells find room.
 remove_fillers
 
+# The kit's extraction rules are nominal only. As in sign-off, the slow
+# corner takes their capacitance times 1.12 and the fast corner times 0.88.
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $reports/route.spef
-read_spef -corner slow $reports/route.spef
-read_spef -corner fast $reports/route.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $reports/route_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $reports/route_fast.spef
+read_spef -corner slow $reports/route_slow.spef
+read_spef -corner fast $reports/route_fast.spef
 report_stage_slack "eco: routed"
 
 # where each net's pins stand, to find the nets that the ECO touches

@@ -23,11 +23,17 @@ write_db [stage_file final]
 write_def [stage_file final def]
 write_verilog [stage_file final v]
 
-# extraction with the kit's OpenRCX rules, which hold one model for both corners
+# Extraction with the kit's OpenRCX rules, which are nominal only. As in
+# sign-off, the slow corner takes their capacitance times 1.12 and the fast
+# corner times 0.88; the nominal SPEF is the hand-off view.
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/final/$design.spef
-read_spef -corner slow $build/final/$design.spef
-read_spef -corner fast $build/final/$design.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $build/final/${design}_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $build/final/${design}_fast.spef
+read_spef -corner slow $build/final/${design}_slow.spef
+read_spef -corner fast $build/final/${design}_fast.spef
 
 report_checks -path_delay max -group_path_count 5 -corner slow -digits 3 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 5 -corner fast -digits 3 > $reports/hold.rpt
