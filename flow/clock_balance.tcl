@@ -134,7 +134,46 @@ proc balance_leaf_trees {window} {
                 lassign [arrival_range $sinks] low high
                 set count [buffers_to_add $top $window $low $high]
                 if {$count < 1} continue
+
+                # Sinks on a buffer that also drives other tree buffers get a
+                # buffer of their own first: a chain ahead of that buffer
+                # would delay its other branches too.
                 set cell [[ord::get_db_block] findInst $leaf]
+                set output [[$cell findITerm X] getNet]
+                set loads 0
+                foreach load [$output getITerms] {
+                    if {[$load isInputSignal]} {
+                        incr loads
+                    }
+                }
+                if {$loads != [llength $sinks]} {
+                    set xs {}
+                    set ys {}
+                    foreach sink $sinks {
+                        lassign [[sta::sta_to_db_pin [get_pins $sink]] getAvgXY] found x y
+                        lappend xs $x
+                        lappend ys $y
+                    }
+                    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+                    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+                    insert_buffer -net [get_nets [$output getName]] -load_pins [lmap sink $sinks {get_pins $sink}] \
+                        -buffer_cell $::clock_delay_buffer \
+                        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                        -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
+                    incr inserted
+                    incr count -1
+                    set sink_pin [sta::sta_to_db_pin [get_pins [lindex $sinks 0]]]
+                    set trunk $cell
+                    foreach other [[$sink_pin getNet] getITerms] {
+                        if {[$other isOutputSignal]} {
+                            set cell [$other getInst]
+                        }
+                    }
+                    if {$cell eq $trunk} {
+                        utl::error FLW 40 "no buffer of their own for the sinks of $leaf"
+                    }
+                    set leaf [$cell getName]
+                }
                 set input [$cell findITerm A]
                 lassign [$input getAvgXY] found x y
                 for {set n 0} {$n < $count} {incr n} {
@@ -208,7 +247,7 @@ proc split_clock_fanout {limit} {
             set ys [lmap load $group {lindex $load 2}]
             set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
             set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-            insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+            insert_buffer -net [get_nets [$net getName]] -load_pins [lmap load $group {get_pins [lindex $load 0]}] \
                 -buffer_cell [lindex $::cts_buffers 0] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name clock_split_$added -net_name clock_split_net_$added
