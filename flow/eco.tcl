@@ -1,4 +1,6 @@
-# Timing ECO on the routed database, judged on extracted parasitics.
+# Timing ECO on the routed database, judged on extracted parasitics, with
+# the shift enable and the BIST mode left free as in the other stages, so
+# that shift and BIST paths are repaired too.
 #
 # repair_timing cannot run on this database: with no global route in the
 # session its first resize stops inside the global router's database callback
@@ -22,6 +24,7 @@ foreach lib $fast_libs {
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+unset_case_analysis [get_ports {scan_en bist_mode}]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set reports $build/eco
