@@ -117,8 +117,10 @@ $(eval $(call stamp,views,$(call stage_db,final) flow/views.tcl flow/gds.py $(SD
 $(BUILD)/views/$(DESIGN).gds: $(STAMPS)/views.hash
 	$(call openroad_stage,views)
 	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd build=$(BUILD) 2>&1 | tee -a $(BUILD)/views/views.log > /dev/null
+	@# The kit's seal ring script gives its width to the ring's Y side, so the
+	@# die's sides go in swapped; in the other order the ring crossed the east pads.
 	read width height < $(BUILD)/views/die.txt; \
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$width -rd height=$$height \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width \
 	    -rd input=$(BUILD)/views/$(DESIGN)_core.gds -rd output=$(BUILD)/views/$(DESIGN)_sealed.gds 2>&1 | tee -a $(BUILD)/views/views.log > /dev/null
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/views/$(DESIGN).gds -rd no_activ \
 	    $(BUILD)/views/$(DESIGN)_sealed.gds 2>&1 | tee -a $(BUILD)/views/views.log > /dev/null

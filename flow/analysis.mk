@@ -14,9 +14,11 @@ FINAL_NETLIST    ?= $(BUILD)/final/$(DESIGN).v
 # core_clk tree, one session per corner; CLOCK_STAGE=cts reads the tree
 # database with placement parasitics
 CLOCK_STAGE ?= final
+# The final stage writes a SPEF for each corner (capacitance scaled as in
+# sign-off); CLOCK_SPEF names one file for both instead.
 ifeq ($(CLOCK_STAGE),final)
 CLOCK_DB   ?= $(FINAL_DB)
-CLOCK_SPEF ?= $(FINAL_SPEF)
+CLOCK_SPEF ?= $(basename $(FINAL_SPEF))_CORNER.spef
 else
 CLOCK_DB   ?= $(call stage_db,$(CLOCK_STAGE))
 CLOCK_SPEF ?=
@@ -29,7 +31,7 @@ clock-report:
 	@mkdir -p $(CLOCK_DIR)
 	@status=0; for corner in slow fast; do \
 	    log=$(CLOCK_DIR)/$(CLOCK_STAGE)_$$corner.log; \
-	    CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(subst CORNER,$$corner,$(CLOCK_SPEF)) CLOCK_CORNER=$$corner \
 	    CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
 	    CLOCK_REPORT=$(CLOCK_DIR)/$(CLOCK_STAGE)_$$corner.rpt \
 	        $(ANALYSIS_RUN) scripts/clock/clock_report.tcl > $$log 2>&1; \
