@@ -72,14 +72,15 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 report_stage_slack "global_route: routed"
 
-# Repair on global-route parasitics; the nets that it changes are routed again
-# incrementally. The antenna diodes and the routed wires load some nets past
-# their slew and capacitance limits, so design repair comes first.
-global_route -start_incremental
+# Repair on global-route parasitics. The antenna diodes and the routed wires
+# load some nets past their slew and capacitance limits, so design repair
+# comes first. The repair reroutes the nets it changes itself; inside an
+# explicit incremental route, hold repair made no progress in 35 minutes.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+global_route -start_incremental
 global_route -end_incremental
 
 repair_antennas -iterations 5 -ratio_margin 30

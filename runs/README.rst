@@ -113,6 +113,15 @@ cells after the stage, SRAMs excluded.
      - n/a
      - idle 48.3%, quarter 78.0% of full load (estimate)
 
+   * - signoff-1
+     - 5d1f206 (route-2), GDS by the views stage of 8194f32
+     - full sign-off run on route-2
+     - -0.612 (func), -1.277 (mbist), sign-off
+     - 8.7 (func), sign-off
+     - -0.123 (func, fast), -0.362 (scan_shift, slow), sign-off
+     - 0
+     - density and seal ring, see below
+     - 1.462
 The records below cover the runs that decided something.
 
 * `Trial placement <trial_placement.rst>`_ (place-1, place-2, place-3)
@@ -147,3 +156,72 @@ database and setup (-0.195 ns) and hold (-0.139 ns) misses stand.
    final: core_clk fast hold slack -0.139 ns
    clock: slow insertion min 3.325 mean 3.958 max 4.459 ns (limit 3.500), skew 1.134 ns (limit 0.600)
    clock: fast insertion min 1.485 mean 1.800 max 2.204 ns (limit 3.500), skew 0.719 ns (limit 0.600)
+
+
+First sign-off run, signoff-1
+=============================
+
+signoff-1 is the full ``signoff run signoff/kinsale.toml`` on the routed
+database of route-2, with its views and GDS made by the views stage (the
+GDS step needed one fix first: the streamed layout kept unused library cells
+as extra top cells, which the kit's seal ring script refused). Its verdict
+decided most of the flow changes of the next runs.
+
+Passed: lock, design, size, bench, structure, crossings, coverage, mutants,
+constrained, exceptions, placement, antenna, grid, macros, parasitics,
+corners, gatesim, power and ir. Static IR drop at the full-load workload was
+0.45% on VDD and 0.17% on VSS (limit 1.6%), at 10.4 mW.
+
+What failed, and what follows from it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - check
+     - failure
+     - change
+   * - sdc
+     - pad budgets counted from the tree's mean arrival: ADC inputs
+       [4.19, 62.19] ns against the pin edge, where the pads are timed at
+       the pin
+     - budgets set with ``-clock`` alone, from the clock pad's edge; the
+       input registers' insertion is now hold that the flow repairs
+   * - slack
+     - setup -0.612 ns (func) and -1.277 ns (mbist) at the bank clock-gate
+       enables; hold -0.123 ns (func, fast) and -0.362 ns (scan_shift,
+       slow, ADC pad registers)
+     - every stage reports the worst slack over all path groups (the clock
+       gating checks were left out); a scripted ECO; corner SPEFs scaled as
+       sign-off scales them; clock insertion lowered
+   * - clocks
+     - clock-pin slew at the typical corner 439 ps (limit 150 ps) at 51
+       pins
+     - tree buffers that drove 16 and 32 others split by location; clock
+       repeaters every 800 um at most
+   * - electrical
+     - slew up to 5.1 ns and capacitance up to 482 fF on bank data nets,
+       fanout 32 and 16 on tree buffers
+     - design repair at global route, inside the incremental route
+   * - equiv, rtl
+     - 9,135 registers' next states and 8 outputs differ from the
+       synthesized netlist: the scan chains
+     - scan listed under ``[[inserted]]``, held at ``scan_en`` = 0 and
+       ``test_mode`` = 0
+   * - routing
+     - ``top_layer``: 51 signal nets above Metal5, every one a port on its
+       bond pad on TopMetal2; no signal wire is above Metal5 (``make
+       signal-layers``)
+     - none in the design; a pending row
+   * - lvs
+     - one short of VDD, VSS and IOVSS, and device layers outside the
+       netlist's cells
+     - the kit's seal ring script takes the die's sides the other way
+       round, so the ring was transposed and crossed the 17 east pads;
+       the sides now go in swapped
+   * - drc
+     - seal ring and pad rules (Seal.l 2,533, Pad.fR 846, TV2.a 140) from
+       the transposed ring; global density Activ 32.1% (min 35), GatPoly
+       13.0% (15), Metal2 33.0% (35), and 33 windows of 800 um under 25% on
+       Metal2 to Metal5
+     - the ring as above; fill of our own
