@@ -74,11 +74,11 @@ report_stage_slack "global_route: routed"
 
 # Repair on global-route parasitics. The antenna diodes and the routed wires
 # load some nets past their slew and capacitance limits, so design repair
-# comes first. The repair reroutes the nets it changes itself; inside an
-# explicit incremental route, hold repair made no progress in 35 minutes.
+# comes first. Hold is left to the tree stage before and the ECO stage after:
+# here hold repair on global-route parasitics made no progress in 30 minutes,
+# inside an explicit incremental route or not.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap"
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
