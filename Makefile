@@ -16,8 +16,9 @@ SDC    := constraints/common.tcl constraints/func.sdc constraints/scan_shift.sdc
 YOSYS    := yosys
 OPENROAD := openroad -no_init -exit
 KLAYOUT  := klayout
-# The kit's seal ring and fill scripts want its technology loaded. Fill leaves
-# out Activ and poly, whose step does not end in useful time on a die this size.
+# The kit's seal ring script and our fill want its technology loaded. The
+# kit's own fill script does not end in useful time on a die this size with
+# Activ and poly, and without them leaves the chip under its density limits.
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 export TMPDIR ?= /tmp
@@ -113,7 +114,7 @@ $(eval $(call stamp,finish,$(call stage_db,eco) flow/finish.tcl $(SDC) $(COMMON)
 $(call stage_db,final): $(STAMPS)/finish.hash
 	$(call openroad_stage,finish)
 
-$(eval $(call stamp,views,$(call stage_db,final) flow/views.tcl flow/gds.py $(SDC) $(COMMON),))
+$(eval $(call stamp,views,$(call stage_db,final) flow/views.tcl flow/gds.py flow/fill.py $(SDC) $(COMMON),))
 $(BUILD)/views/$(DESIGN).gds: $(STAMPS)/views.hash
 	$(call openroad_stage,views)
 	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd build=$(BUILD) 2>&1 | tee -a $(BUILD)/views/views.log > /dev/null
@@ -122,8 +123,8 @@ $(BUILD)/views/$(DESIGN).gds: $(STAMPS)/views.hash
 	read width height < $(BUILD)/views/die.txt; \
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width \
 	    -rd input=$(BUILD)/views/$(DESIGN)_core.gds -rd output=$(BUILD)/views/$(DESIGN)_sealed.gds 2>&1 | tee -a $(BUILD)/views/views.log > /dev/null
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/views/$(DESIGN).gds -rd no_activ \
-	    $(BUILD)/views/$(DESIGN)_sealed.gds 2>&1 | tee -a $(BUILD)/views/views.log > /dev/null
+	$(KIT_KLAYOUT) -r flow/fill.py -rd input=$(BUILD)/views/$(DESIGN)_sealed.gds \
+	    -rd output=$(BUILD)/views/$(DESIGN).gds 2>&1 | tee -a $(BUILD)/views/views.log > /dev/null
 	cp $(BUILD)/views/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds
 
 floorplan: $(call stage_db,floorplan)
