@@ -38,6 +38,12 @@ another final run.
      - scripts/ir/ir_drop.tcl
      - static IR drop of VDD and VSS at 1.25 times the full-load power, at
        most 2% of 1.2 V per rail, fed at the six VDD and six VSS pads
+   * - ``make signal-layers``
+     - scripts/route/signal_layers.tcl
+     - no wire or via of a signal or clock net above Metal5 on the final
+       database, and the layers of the port shapes (the bond pads, on
+       TopMetal2); seen to fail with ``LAYERS_TOP=Metal4`` (41,914 shapes
+       above Metal4 on route-2)
 
 Clock report
 ============
@@ -48,8 +54,11 @@ report lists the latest and earliest sinks, a histogram by unit and the worst
 slew on the tree. The constraints set no clock-path transition limit, so slew
 is only reported. Where one is added with ``set_max_transition -clock_path``,
 the script checks every pin of the tree against it. Every core_clk tree net
-with a routed wire must carry parasitics from the SPEF. ``CLOCK_STAGE=cts``
-reads the clock-tree database with placement parasitics.
+with a routed wire must carry parasitics from the SPEF, which is the slow or
+the fast corner's SPEF of the final stage (capacitance scaled by 1.12 and
+0.88, as sign-off scales the nominal rules). ``CLOCK_STAGE=cts`` reads the
+clock-tree database with placement parasitics and the flow's clock wire
+estimate.
 
 Power
 =====

@@ -18,42 +18,46 @@ The picture is the routed design of run route-2 (commit 5d1f206): banks 0 to
 channels, the message FIFO at the north of the spine. The placed design is in
 `doc/layout_placed.png`.
 
-**Status: not signed off.** The whole chip is placed, clock-tree built and
-routed at full size (run route-2, RTL 5d1f206): detailed routing ends with no
-router violation and no net over the antenna ratio, and the extracted timing
-misses by -0.195 ns of setup at the slow corner and -0.139 ns of hold at the
-fast corner. The timing ECO stage stops with a crash in its first resize, so
-those misses stand. GDS, the full sign-off run and the power and IR figures on
-the final netlist are open (see below and `signoff/pending`).
+**Status: not signed off.** The whole chip has been through the flow and
+the full sign-off run once (run route-2, RTL 5d1f206, sign-off run
+signoff-1): 11 checks passed there, among them the bench, crossings,
+coverage, mutants, placement, grid, macros, antenna, power and static IR
+drop at the full-load workload (VDD 0.45%, VSS 0.17% against 1.6%). What
+failed is in `runs/README.rst` (first sign-off run) with the flow change
+that answers each item, and in `signoff/pending`. Run route-4 carries those
+changes through the flow; its figures replace route-2's as they come in.
 
-**RTL freeze** is declared at commit 5d1f206, the RTL of run route-2. From
-here on an RTL change needs a reason from a report, a review or a failing
-test, written in its commit.
+**RTL freeze** is declared at commit 5d1f206, the RTL of runs route-2 and
+route-4. From here on an RTL change needs a reason from a report, a review or
+a failing test, written in its commit.
 
 ## Targets
 
 Figures come from the run named beside them (runs are listed in
-`runs/README.rst`); route-2 is the flow at commit 5d1f206 from a clean checkout, with the final stage run on the routed database because the ECO stage crashed. The bench, coverage and mutant figures are from commit 5d1f206.
+`runs/README.rst`). route-2 is the flow at commit 5d1f206 from a clean
+checkout, with the final stage run on the routed database because its ECO
+stage crashed; signoff-1 is the full sign-off run on it. The bench, coverage
+and mutant figures are from the current commit.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 16 packets per 4,096-sample step, sustained | 16 (lowest over 5 measured steps) | `signoff --only design,bench`, run test=workload |
-| timing, slow corner, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty | +0.032 ns placed, -0.006 ns after the clock tree, -0.195 ns routed and extracted (flow's own timing, not sign-off) | route-2 |
-| timing, fast corner, hold | 50 ps uncertainty | +0.049 ns after the clock tree, -0.139 ns routed and extracted | route-2 |
-| port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | in the SDC; the early sign-off run passes sdc and constrained | `signoff --early`, place-3 |
-| clock insertion delay | at most 3.5 ns from the pad | slow 3.33 to 4.46 ns, fast 1.49 to 2.20 ns, extracted (`make clock-report`) | route-2 |
-| clock skew | at most 0.6 ns | 1.13 ns slow, 0.72 ns fast, extracted (`make clock-report`); 0.59 ns at the slow corner on the tree database of an earlier netlist | route-2 |
-| modes | func, scan_shift, mbist | an SDC each; all three timed in the early run | `signoff --early`, place-3 |
-| die | rectangular, aspect within 1.2:1, 68 pads | 2,932 x 2,827 um, aspect 1.04, 68 pads | place-3 |
+| throughput | 16 packets per 4,096-sample step, sustained | 16 (lowest over 5 measured steps) | `signoff --only bench`, run test=workload |
+| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | -0.612 ns func, -1.277 ns mbist, at the bank clock-gate enables (sign-off) | signoff-1 |
+| timing, hold | 50 ps uncertainty, every corner and mode | -0.123 ns func fast, -0.362 ns scan_shift slow (sign-off) | signoff-1 |
+| port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | counted from the tree's mean arrival in route-2, which sign-off rejects; now from the clock pad's edge | signoff-1 |
+| clock insertion delay | at most 3.5 ns from the pad | slow 3.33 to 4.46 ns, fast 1.49 to 2.20 ns, extracted (`make clock-report`); route-4 tree 2.79 to 3.15 ns on placement parasitics | route-2, route-4 |
+| clock skew | at most 0.6 ns | 1.13 ns slow, 0.72 ns fast, extracted; route-4 tree 0.36 ns on placement parasitics | route-2, route-4 |
+| modes | func, scan_shift, mbist | an SDC each, all three timed by sign-off | signoff-1 |
+| die | rectangular, aspect within 1.2:1, 68 pads | 2,935.68 x 2,831.22 um, aspect 1.04, 68 pads | route-2 |
 | core utilization | 53% | 59.3% cells and SRAMs over the core, 45.7% cells outside the SRAM keep-outs (`make utilization`) | route-2 |
-| routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | routed on Metal2 to Metal5, no router violation, no antenna violation after repair | route-2 |
-| core supply pads | six VDD and six VSS over all edges | 6 and 6 | place-3 |
-| static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | not measured | open |
+| routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | no signal or clock wire above Metal5 (`make signal-layers`); the ports are the bond pads on TopMetal2 | route-2 |
+| core supply pads | six VDD and six VSS over all edges | 6 and 6 | route-2 |
+| static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | VDD 0.45%, VSS 0.17% at full load (10.4 mW), sign-off | signoff-1 |
 | idle power | standard cells within 16% of full load | 48.3%, estimate (synthesized netlist, no parasitics) | power-2 |
 | quarter-load power | core with SRAMs within 40% of full load | 78.0%, estimate (as above) | power-2 |
-| cells | about 32,000 (ceiling 64,000) | 61,023 after synthesis, with `LANES` = 4 | power-2 |
-| coverage | 90% of lines and branches | passes | `signoff --only mutants,coverage` |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20; survivors in `runs/mutants.rst` | `signoff --only mutants,coverage` |
+| cells | about 32,000 (ceiling 64,000) | 61,023 after synthesis, with `LANES` = 4 | route-2 |
+| coverage | 90% of lines and branches | passes | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20; survivors in `runs/mutants.rst` | `signoff --only mutants` |
 
 The planned size was corrected rather than the function cut: the detector's
 bit-true matched-filter history and the canceller's adders are far larger
@@ -65,22 +69,22 @@ Closed: the specification, interface and review documents; the reference
 model and its cases; the RTL of every unit, frozen at 5d1f206; the chip
 testbench, whose twelve runs pass; coverage and mutants; the constraints of
 the three modes; the flow from synthesis through the clock tree, global and
-detailed routing with antenna repair and fillers; the crossings and structure
-checks of sign-off on a routed netlist; the own scan flush, four-state reset
-and memory BIST scripts, which pass on an earlier routed netlist
-(`runs/gatesim.rst`).
+detailed routing with antenna repair and fillers, a timing ECO stage on the
+routed database (own moves, since `repair_timing` cannot run there), the
+final database, views and GDS with seal ring and fill; and the sign-off
+checks that passed on route-2 (listed above).
 
-Open, each with its row in `signoff/pending`: routed timing (-0.195 ns setup,
--0.139 ns hold) with the ECO stage that stops with signal 11 in its first
-resize; clock insertion delay and skew (the leaf-tree balancing lands at the
-slow corner on placement parasitics, but the routed clock arrives later and
-wider); GDS with seal ring and fill and every sign-off check of the layout,
-which have not run on route-2; the power ratios, which still miss by far
-(48.3% and 78.0% in the estimate, `runs/power_estimate.rst` gives the
-remaining causes); the power and IR scripts on the final netlist, which stop
-because the flat netlist's activity annotates too few pins. A weak burst just
-before a step boundary that a stronger burst of the next step overlaps can be
-lost; the specification lists this under its known limitations.
+Open, each with its row in `signoff/pending`: routed timing in every mode;
+clock insertion delay, skew and clock-pin slew; slew, capacitance and fanout
+after routing; the pad budgets as sign-off reads them after the tree; DRC
+(seal ring, TopVia2 under the supply bond pads, density) and LVS (the seal
+ring); equivalence with scan held off; the power ratios, which still miss by
+far (`runs/power_estimate.rst` gives the remaining causes); our own power,
+IR and gate-level scripts on a final netlist of the current flow. The
+routing check's top layer is a tool item: it counts the bond-pad ports on
+TopMetal2, and `make signal-layers` stands in for it. A weak burst just
+before a step boundary that a stronger burst of the next step overlaps can
+be lost; the specification lists this under its known limitations.
 
 ## Using it
 
