@@ -122,6 +122,15 @@ cells after the stage, SRAMs excluded.
      - 0
      - density and seal ring, see below
      - 1.462
+   * - route-4
+     - 5d1f206 RTL, flow at the commit that records it
+     - ECO stage on the routed database, rerun
+     - +0.049 after the tree, -0.012 at global route, -0.791 extracted (slow, capacitance x1.12), -0.716 after the ECO moves
+     - not read
+     - +0.052 after the tree, -0.183 at global route, -0.160 extracted (fast, x0.88), +0.051 after the ECO moves
+     - 0
+     - 0 (detailed route)
+     - not read
 The records below cover the runs that decided something.
 
 * `Trial placement <trial_placement.rst>`_ (place-1, place-2, place-3)
@@ -225,3 +234,35 @@ What failed, and what follows from it:
        13.0% (15), Metal2 33.0% (35), and 33 windows of 800 um under 25% on
        Metal2 to Metal5
      - the ring as above; fill of our own
+
+
+Route-4
+=======
+
+route-4 is the flow with the changes of the first sign-off run, on the
+frozen RTL. Placement came from a checkout of commit d55ee87 (8 threads), the
+tree and the scan hold stage ran at 6 threads and the later stages at 12;
+the stages before the tree are unchanged since then.
+
+The per-clock balancing left the core clock's sinks between 2.79 and 3.15 ns
+on placement parasitics (window 0.3 ns), against 2.83 to 3.42 ns in cts-2;
+the host clock's tree, now fed beside its own pad, arrives at 2.1 to 2.5 ns
+instead of 4.0 to 4.3 ns. Hold repair on global-route parasitics made no
+progress in 30 minutes in two attempts, inside an explicit incremental route
+or not, so the global-route stage now repairs design rules and setup only.
+
+Extracted with the corner scaling of sign-off, the routed database missed
+setup by 0.791 ns (bank clock-gate enable) and hold by 0.160 ns. The ECO
+stage's own moves (162 delay cells, 359 drive steps or output buffers)
+brought hold to +0.051 ns and setup to -0.716 ns, now on a canceller adder
+path; one drive step at the slowest gate of a path is too little for the
+rest. Its first detailed route stopped on non-orthogonal wires (DRT-1010)
+at 73 nets where delay cells stood at SRAM input pins; those cells now go
+beside the net's driver, and the stage runs again.
+
+::
+
+   eco: routed: all groups slow setup slack -0.791 ns at u_core/u_bank_array/g_bank[1].u_cg/u_icg/GATE
+   eco: routed: all groups fast hold slack -0.160 ns at u_core/g_lane[3].u_lane/symbol_i[10]_reg/SCD
+   eco: moved: all groups slow setup slack -0.716 ns at u_core/u_canceller/sum_i[18]_reg/D
+   eco: moved: all groups fast hold slack 0.051 ns at u_core/u_detector/u_power/group_i_q[1]_reg/SCD
