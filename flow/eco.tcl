@@ -249,21 +249,11 @@ report_stage_slack "eco: moved"
 detailed_placement
 check_placement -verbose
 
-# Nets on SRAM pins are routed again as a whole: kept, some of them stopped
-# detailed routing on non-orthogonal wires at the pins (DRT-1010) in route-4.
-proc on_sram {net} {
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-            return 1
-        }
-    }
-    return 0
-}
 set touched 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net] && ![on_sram $net]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
