@@ -256,9 +256,17 @@ setup by 0.791 ns (bank clock-gate enable) and hold by 0.160 ns. The ECO
 stage's own moves (162 delay cells, 359 drive steps or output buffers)
 brought hold to +0.051 ns and setup to -0.716 ns, now on a canceller adder
 path; one drive step at the slowest gate of a path is too little for the
-rest. Its first detailed route stopped on non-orthogonal wires (DRT-1010)
-at 73 nets where delay cells stood at SRAM input pins; those cells now go
-beside the net's driver, and the stage runs again.
+rest. Its detailed route then stops on non-orthogonal wires (DRT-1010) on
+Metal2 at 73 nets at the SRAM pin rows, most of them nets of the buffers
+that design repair added at global route. With the delay cells of SRAM
+inputs beside the net's driver instead of at the pin it stopped the same way.
+With every net on an SRAM pin routed again as a whole (4,818 nets), its first
+iteration still held 1.2 million violations at 60%, and the run was stopped
+and that change taken back. So route-4 has no routed ECO result, no final
+database and no sign-off run; the cause of the non-orthogonal wires is not
+found. The ECO test on route-2's routed database, without design repair at
+global route and without delay cells at SRAM pins, routed 198 nets with no
+violation.
 
 ::
 

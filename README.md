@@ -25,10 +25,11 @@ coverage, mutants, placement, grid, macros, antenna, power and static IR
 drop at the full-load workload (VDD 0.45%, VSS 0.17% against 1.6%). What
 failed is in `runs/README.rst` (first sign-off run) with the flow change
 that answers each item, and in `signoff/pending`. Run route-4 carries those
-changes through the flow: routed with no router violation, its ECO stage
-reached +0.051 ns of hold and -0.716 ns of setup at the slow corner on the
-first pass (extracted, capacitance scaled as in sign-off) and runs again
-after a routing stop; its sign-off run has not been made yet.
+changes through the flow: routed with no router violation, its ECO stage's
+moves reach +0.051 ns of hold and -0.716 ns of setup at the slow corner
+(extracted, capacitance scaled as in sign-off), but the ECO's detailed route
+stops on non-orthogonal wires at the SRAM pins (DRT-1010), so route-4 has no
+final database and no sign-off run yet.
 
 **RTL freeze** is declared at commit 5d1f206, the RTL of runs route-2 and
 route-4. From here on an RTL change needs a reason from a report, a review or
