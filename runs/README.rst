@@ -131,6 +131,15 @@ cells after the stage, SRAMs excluded.
      - 0
      - 0 (detailed route)
      - not read
+   * - signoff-2
+     - route-4 without its ECO (final stage on the routed database), flow at 7767b43
+     - sign-off without drc, lvs, gatesim and the RTL checks
+     - -0.791 (func and mbist), sign-off
+     - 10.2 (func), sign-off
+     - -0.184 (fast), -0.047 (scan_shift, slow), sign-off
+     - 0
+     - not run (no GDS)
+     - 1.455 (80,754 cells, 59.2% with SRAMs)
 The records below cover the runs that decided something.
 
 * `Trial placement <trial_placement.rst>`_ (place-1, place-2, place-3)
@@ -274,3 +283,52 @@ violation.
    eco: routed: all groups fast hold slack -0.160 ns at u_core/g_lane[3].u_lane/symbol_i[10]_reg/SCD
    eco: moved: all groups slow setup slack -0.716 ns at u_core/u_canceller/sum_i[18]_reg/D
    eco: moved: all groups fast hold slack 0.051 ns at u_core/u_detector/u_power/group_i_q[1]_reg/SCD
+
+
+Second sign-off run, signoff-2
+==============================
+
+Since route-4's ECO stage does not route, its final stage ran on the routed
+database (as for route-2), and ``signoff run --only`` judged every check
+that needs no GDS and no bench (those passed on the current commit in a run
+of their own). It gave 13 passes, among them equiv, rtl and sdc, which
+failed in signoff-1, and power and IR (10.8 mW, VDD 0.44% and VSS 0.15%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - check
+     - signoff-1 (route-2)
+     - signoff-2 (route-4, no ECO)
+   * - sdc
+     - ADC budgets [4.19, 62.19] ns at the pin
+     - passes
+   * - equiv, rtl
+     - 9,135 and 9,707 registers differ (scan)
+     - pass
+   * - setup, slow
+     - -0.612 ns func, -1.277 ns mbist
+     - -0.791 ns func and mbist (bank clock-gate enable from the rotation
+       counter)
+   * - hold
+     - -0.123 ns fast, -0.362 ns scan_shift slow
+     - -0.184 ns fast (lane scan paths), -0.047 ns scan_shift slow
+   * - clock-pin slew, typical
+     - 439 ps at 51 pins
+     - 284 ps at 28 pins
+   * - electrical, slow
+     - slew up to 5.1 ns, 482 fF
+     - slew up to 3.97 ns on 75 pins, 422 fF on 28 pins
+   * - routing top_layer
+     - 51 ports on the bond pads
+     - the same (tool row)
+
+Our own checks on the same final database: ``make clock-report`` reads
+2.53 to 3.57 ns at the slow corner (skew 1.05 ns, fails) and 1.10 to
+1.61 ns at the fast corner (skew 0.51 ns, passes); ``make signal-layers``
+passes; ``make scan-flush`` passes (8 chains, 1,352 shifts at 50 ns) and
+``make reset-x`` passes on the synthesized and the final netlist. The tree
+estimate had the core clock within 0.36 ns; routed, the slow corner spreads
+it to 1.05 ns, so the balancing's estimate still misses the routed clock
+wires at that corner.
