@@ -13,10 +13,11 @@ pads, from SystemVerilog by our own Yosys and OpenROAD Tcl flow under make.
 
 ![Routed chip](doc/layout_routed.png)
 
-The picture is the routed design of run route-2 (commit 5d1f206): banks 0 to
-3 in the west column and 4 to 7 in the east, facing in pairs across their
-channels, the message FIFO at the north of the spine. The placed design is in
-`doc/layout_placed.png`.
+The picture is the routed design of run route-4 (its routed database,
+made by `make doc/layout_routed.png` from the final stage): banks 0 to 3 in
+the west column and 4 to 7 in the east, facing in pairs across their
+channels, the message FIFO at the north of the spine. The placed design is
+in `doc/layout_placed.png`.
 
 **Status: not signed off.** The chip has been through the flow and the
 full sign-off run once (route-2, signoff-1), and the flow was changed for
