@@ -332,3 +332,18 @@ passes; ``make scan-flush`` passes (8 chains, 1,352 shifts at 50 ns) and
 estimate had the core clock within 0.36 ns; routed, the slow corner spreads
 it to 1.05 ns, so the balancing's estimate still misses the routed clock
 wires at that corner.
+
+``make power-final`` on the same final netlist (typical corner, extracted,
+99.3% of pins annotated from the runs' activity) reads idle 49.4% of full
+load for the standard cells (target 16%) and quarter load 81.5% for the core
+with SRAMs (target 40%), against 48.3% and 78.0% in the estimate power-2. At
+idle the clock network is 2.63 of the 5.11 mW of standard cells, so the
+ungated part of the tree and the balancing chains are now the largest item,
+ahead of the detector (1.02 mW) and the bank array (0.85 mW).
+
+::
+
+   run        window_us activity  stdcell_mw  clock_mw   sram_mw  sram_sta_mw   core_mw   pads_mw
+   idle          1066.6    99.3%       5.105     2.632     0.642        0.052     5.747     0.018
+   quarter       1066.6    99.3%       9.380     4.273     2.615        0.343    11.995     0.046
+   workload      1066.6    99.3%      10.332     4.642     4.390        0.701    14.723     0.127

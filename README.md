@@ -57,8 +57,8 @@ lock,design,bench,coverage,mutants`, all pass).
 | routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | no signal or clock wire above Metal5 (`make signal-layers`); the ports are the bond pads on TopMetal2 | route-4 |
 | core supply pads | six VDD and six VSS over all edges | 6 and 6 | route-4 |
 | static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | VDD 0.44%, VSS 0.15% at full load (10.8 mW), sign-off | signoff-2 |
-| idle power | standard cells within 16% of full load | 48.3%, estimate (synthesized netlist, no parasitics) | power-2 |
-| quarter-load power | core with SRAMs within 40% of full load | 78.0%, estimate (as above) | power-2 |
+| idle power | standard cells within 16% of full load | 49.4% on the final netlist, extracted (`make power-final`); 48.3% in the estimate | route-4 |
+| quarter-load power | core with SRAMs within 40% of full load | 81.5% on the final netlist, extracted; 78.0% in the estimate | route-4 |
 | cells | about 32,000 (ceiling 64,000) | 61,023 after synthesis, with `LANES` = 4 | route-2 |
 | coverage | 90% of lines and branches | passes | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20; survivors in `runs/mutants.rst` | `signoff --only mutants` |
@@ -86,9 +86,9 @@ Open, each with its row in `signoff/pending`: the ECO stage's detailed route
 after routing, and clock-pin slew at the typical corner; slew and
 capacitance on bank data nets; DRC and LVS, which have not run on the new
 seal ring and fill (the kit's density deck has not been run on our fill);
-the power ratios, which still miss by far (`runs/power_estimate.rst` gives
-the remaining causes); our power, IR and BIST scripts on a current final
-netlist. The routing check's top layer is a tool item: it counts the
+the power ratios, which still miss by far (49.4% and 81.5% on route-4's
+final netlist; `runs/power_estimate.rst` and the route-4 record give the
+causes); our IR and BIST scripts on a current final netlist. The routing check's top layer is a tool item: it counts the
 bond-pad ports on TopMetal2, and `make signal-layers` stands in for it. A
 weak burst just before a step boundary that a stronger burst of the next
 step overlaps can be lost; the specification lists this under its known
