@@ -347,3 +347,10 @@ ahead of the detector (1.02 mW) and the bank array (0.85 mW).
    idle          1066.6    99.3%       5.105     2.632     0.642        0.052     5.747     0.018
    quarter       1066.6    99.3%       9.380     4.273     2.615        0.343    11.995     0.046
    workload      1066.6    99.3%      10.332     4.642     4.390        0.701    14.723     0.127
+
+``make ir-125`` on the same database at 1.25 times the full-load power
+(18.6 mW) reads VDD 5.12% worst and VSS 1.56%, against sign-off's 0.44% and
+0.15% at full load. The VDD figure is one spot: the average drop is 0.51 mV,
+and the worst pins sit on the Metal1 rail of row 413 near (366, 1924) um at
+the west edge of the core (1,212 pins under 1.19 V). Why that rail is fed so
+weakly, and why sign-off's analysis does not show it, is not established.

@@ -56,7 +56,7 @@ lock,design,bench,coverage,mutants`, all pass).
 | core utilization | 53% | 59.2% cells and SRAMs over the core, 45.5% cells outside the SRAM keep-outs (`make utilization`) | route-4 |
 | routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | no signal or clock wire above Metal5 (`make signal-layers`); the ports are the bond pads on TopMetal2 | route-4 |
 | core supply pads | six VDD and six VSS over all edges | 6 and 6 | route-4 |
-| static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | VDD 0.44%, VSS 0.15% at full load (10.8 mW), sign-off | signoff-2 |
+| static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | sign-off at full load: VDD 0.44%, VSS 0.15% (10.8 mW); `make ir-125` at 1.25 times: VDD 5.12% at one Metal1 rail at the west core edge (fails), VSS 1.56% | signoff-2, route-4 |
 | idle power | standard cells within 16% of full load | 49.4% on the final netlist, extracted (`make power-final`); 48.3% in the estimate | route-4 |
 | quarter-load power | core with SRAMs within 40% of full load | 81.5% on the final netlist, extracted; 78.0% in the estimate | route-4 |
 | cells | about 32,000 (ceiling 64,000) | 61,023 after synthesis, with `LANES` = 4 | route-2 |
@@ -88,7 +88,9 @@ capacitance on bank data nets; DRC and LVS, which have not run on the new
 seal ring and fill (the kit's density deck has not been run on our fill);
 the power ratios, which still miss by far (49.4% and 81.5% on route-4's
 final netlist; `runs/power_estimate.rst` and the route-4 record give the
-causes); our IR and BIST scripts on a current final netlist. The routing check's top layer is a tool item: it counts the
+causes); the drop that `make ir-125` finds at one Metal1 rail at the west
+edge of the core, which sign-off's IR does not show; our BIST script on a
+current final netlist. The routing check's top layer is a tool item: it counts the
 bond-pad ports on TopMetal2, and `make signal-layers` stands in for it. A
 weak burst just before a step boundary that a stronger burst of the next
 step overlaps can be lost; the specification lists this under its known
