@@ -354,3 +354,12 @@ ahead of the detector (1.02 mW) and the bank array (0.85 mW).
 and the worst pins sit on the Metal1 rail of row 413 near (366, 1924) um at
 the west edge of the core (1,212 pins under 1.19 V). Why that rail is fed so
 weakly, and why sign-off's analysis does not show it, is not established.
+
+route-4's GDS (final stage on the routed database, views stage by hand with
+the commands of the Makefile) then passed sign-off's LVS (``signoff run
+--only lvs``: 25 of 26 items, the last being the stale pending row), so the
+seal ring no longer shorts the pads. The kit's density deck, run on it with
+four threads (27 minutes), found no marker: global densities Activ 37.8%,
+GatPoly 16.7%, Metal1 44.1%, Metal2 38.7%, Metal3 49.0%, Metal4 55.0%,
+Metal5 56.6%, TopMetal1 48.9%, TopMetal2 40.5%. The full DRC has not run on
+it.

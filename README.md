@@ -26,8 +26,9 @@ it routes with no router violation, but its ECO stage's detailed route stops
 on non-orthogonal wires at the SRAM pins (DRT-1010), so sign-off judged
 route-4's routed database without the ECO (signoff-2, every check that needs
 no GDS): 13 checks pass there, among them sdc, equiv, rtl, crossings, grid,
-power and IR; setup, hold, clock-pin slew and electrical checks are open, and
-DRC and LVS have not run on the new seal ring and fill.
+power and IR, and LVS passes on its GDS with the new seal ring; setup, hold,
+clock-pin slew and electrical checks are open, and the full DRC has not run
+on it (the kit's density deck passes our fill with no marker).
 
 **RTL freeze** is declared at commit 5d1f206, the RTL of runs route-2 and
 route-4. From here on an RTL change needs a reason from a report, a review or
@@ -84,8 +85,8 @@ Open, each with its row in `signoff/pending`: the ECO stage's detailed route
 (DRT-1010 at the SRAM pin rows), and so routed setup (-0.791 ns) and hold
 (-0.184 ns); clock skew at the slow corner (1.05 ns) and insertion (3.57 ns)
 after routing, and clock-pin slew at the typical corner; slew and
-capacitance on bank data nets; DRC and LVS, which have not run on the new
-seal ring and fill (the kit's density deck has not been run on our fill);
+capacitance on bank data nets; the full DRC on the new seal ring and fill
+(LVS and the kit's density deck pass on route-4's GDS);
 the power ratios, which still miss by far (49.4% and 81.5% on route-4's
 final netlist; `runs/power_estimate.rst` and the route-4 record give the
 causes); the drop that `make ir-125` finds at one Metal1 rail at the west
