@@ -40,10 +40,10 @@ endef
 define openroad_stage
 	@mkdir -p $(BUILD)/$(1)
 	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log > /dev/null || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }
-	@grep -hE '^(floorplan|macros|scan|pdn|stitch|place|cts|scan_hold|global_route|route|eco|final):' $(BUILD)/$(1)/$(1).log || true
+	@grep -hE '^(floorplan|macros|scan|pdn|stitch|place|cts|scan_hold|global_route|route|route_rc|eco|final):' $(BUILD)/$(1)/$(1).log || true
 endef
 
-.PHONY: all synth floorplan pads macros scan pdn global_place stitch place cts scan_hold global_route route eco finish views \
+.PHONY: all synth floorplan pads macros scan pdn global_place stitch place cts scan_hold global_route route route_rc eco finish views \
         cell-count check-floorplan ci-checks ci-flow early signoff clean FORCE
 
 all: place
@@ -105,7 +105,13 @@ $(eval $(call stamp,route,$(call stage_db,global_route) flow/route.tcl $(COMMON)
 $(call stage_db,route): $(STAMPS)/route.hash
 	$(call openroad_stage,route)
 
-$(eval $(call stamp,eco,$(call stage_db,route) flow/eco.tcl $(SDC) $(COMMON),))
+ROUTE_SPEF := $(BUILD)/route_rc/$(DESIGN).slow.spef $(BUILD)/route_rc/$(DESIGN).fast.spef
+
+$(eval $(call stamp,route_rc,$(call stage_db,route) flow/route_rc.tcl $(COMMON),))
+$(ROUTE_SPEF) &: $(STAMPS)/route_rc.hash
+	$(call openroad_stage,route_rc)
+
+$(eval $(call stamp,eco,$(call stage_db,route) $(ROUTE_SPEF) flow/eco.tcl $(SDC) $(COMMON),))
 $(call stage_db,eco): $(STAMPS)/eco.hash
 	$(call openroad_stage,eco)
 
@@ -139,6 +145,7 @@ cts: $(call stage_db,cts)
 scan_hold: $(call stage_db,scan_hold)
 global_route: $(call stage_db,global_route)
 route: $(call stage_db,route)
+route_rc: $(ROUTE_SPEF)
 eco: $(call stage_db,eco)
 finish: $(call stage_db,final) doc/layout_routed.png
 views: $(BUILD)/views/$(DESIGN).gds
@@ -176,7 +183,7 @@ early: $(call stage_db,place)
 	signoff run signoff/kinsale.toml --early $(call stage_db,place)
 
 signoff: views
-	signoff run signoff/kinsale.toml
+	signoff run signoff/kinsale.toml --record -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD)

@@ -7,10 +7,14 @@
 # (signal 11), and after a global route in the session it fails to build the
 # already routed nets from global routes (RSZ-0074). The ECO therefore makes
 # its own moves with the netlist editing commands, which leave the router
-# alone: a delay cell ahead of each register input that misses hold at the
-# fast corner, and one drive step up (or an output buffer) for the slowest
-# gate of each path that misses setup at the slow corner. The nets whose pins moved lose their wires
-# and are routed again; every other net keeps its routing.
+# alone: first one drive step up (or a buffer that splits the wire) for each
+# driver of a net over its Liberty slew or capacitance limit and for each
+# clock buffer that drives a clock pin with a slow edge; then a delay cell
+# ahead of each register input that misses hold at the fast corner; then one
+# drive step up (or an output buffer) for the slowest gate of each path that
+# misses setup at the slow corner. Only new and resized cells are legalized.
+# The nets whose pins moved lose their wires and are routed again; every other
+# net keeps its routing.
 source flow/settings.tcl
 set_thread_count $threads
 
@@ -66,15 +70,9 @@ foreach net {VDD VSS} {
 }
 puts "eco: $removed TopVia2 arrays removed from under the supply bond pads"
 
-# The kit's extraction rules are nominal only. As in sign-off, the slow
-# corner takes their capacitance times 1.12 and the fast corner times 0.88.
-extract_parasitics -ext_model_file $rcx_rules
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $reports/route_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $reports/route_fast.spef
-read_spef -corner slow $reports/route_slow.spef
-read_spef -corner fast $reports/route_fast.spef
+# parasitics of the routed database, extracted in a session of their own
+read_spef -corner slow [stage_file route_rc slow.spef]
+read_spef -corner fast [stage_file route_rc fast.spef]
 report_stage_slack "eco: routed"
 
 # where each net's pins stand, to find the nets that the ECO touches
@@ -91,6 +89,10 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     dict set before [$net getName] [net_pins $net]
 }
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 set eco_log [open $reports/eco_moves.txt w]
 set eco_count 0
@@ -102,6 +104,140 @@ proc pin_location {pin} {
     lassign [$iterm getAvgXY] found x y
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+
+proc stronger_cell {master} {
+    if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base drive]} {
+        return ""
+    }
+    foreach next {2 4 8 16} {
+        if {$next <= $drive} continue
+        set cells [get_lib_cells -quiet */${base}_$next]
+        if {[llength $cells] && ![get_property [lindex $cells 0] dont_use]} {
+            return ${base}_$next
+        }
+    }
+    return ""
+}
+
+# Pins that break a Liberty slew or capacitance limit at the slow corner, read
+# from the violator report; the output pads' board load is judged under the
+# pad pins' own limits in sign-off and is left out here.
+proc electrical_violators {file} {
+    report_check_types -max_slew -max_capacitance -violators -corner slow > $file
+    set pins {}
+    set f [open $file]
+    foreach line [split [read $f] \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            if {![string match u_pad_* $name]} {
+                lappend pins $name
+            }
+        }
+    }
+    close $f
+    return [lsort -unique $pins]
+}
+
+# the output pin that drives a pin's net
+proc net_driver {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return ""
+    }
+    return [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+}
+
+# Electrical: the driver of each net over its slew or capacitance limit goes
+# up one drive step a round; a driver with no stronger cell, or a net still
+# over after the strongest one, gets a buffer halfway between the driver and
+# its loads, which splits the wire.
+set eco_split_buffer sg13g2_buf_8
+set split_done [dict create]
+for {set round 0} {$round < 4} {incr round} {
+    set drivers [dict create]
+    foreach name [electrical_violators $reports/electrical_round$round.rpt] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        if {[get_property $pin direction] ne "output"} {
+            set pin [net_driver $pin]
+        }
+        if {$pin eq ""} continue
+        dict set drivers [get_full_name $pin] 1
+    }
+    set moved 0
+    foreach driver_name [dict keys $drivers] {
+        set driver [get_pins $driver_name]
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        if {[string match RM_* $master] || [string match sg13g2_IOPad* $master]} continue
+        set stronger [stronger_cell $master]
+        if {$stronger ne ""} {
+            replace_cell $inst $stronger
+            puts $eco_log "electrical round $round: [get_full_name $inst] $master to $stronger"
+            incr eco_count
+            incr moved
+            continue
+        }
+        set net [get_nets -of_objects $driver]
+        set net_name [get_full_name $net]
+        if {[dict exists $split_done $net_name]} continue
+        dict set split_done $net_name 1
+        lassign [pin_location $driver] dx dy
+        set sx 0.0
+        set sy 0.0
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        foreach load $loads {
+            lassign [pin_location $load] lx ly
+            set sx [expr {$sx + $lx}]
+            set sy [expr {$sy + $ly}]
+        }
+        set n [llength $loads]
+        if {$n == 0} continue
+        set location [list [expr {($dx + $sx / $n) / 2.0}] [expr {($dy + $sy / $n) / 2.0}]]
+        insert_buffer -net $net -buffer_cell $eco_split_buffer -location $location \
+            -buffer_name eco_split_$eco_count -net_name eco_split_net_$eco_count
+        puts $eco_log "electrical round $round: $eco_split_buffer on $net_name at $location"
+        incr eco_count
+        incr moved
+    }
+    puts "eco: electrical round $round, $moved drivers sized up or split"
+    if {$moved == 0} break
+}
+
+# Clock pins: sign-off holds every clock pin's slew to 150 ps at the typical
+# corner. The slow corner is about 1.5 times slower, so each clock buffer that
+# drives a register or SRAM clock pin over 0.20 ns at the slow corner goes up
+# one drive step.
+set clock_slew_slow 0.20
+for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $clock_slew_slow} continue
+        set driver [net_driver $pin]
+        if {$driver ne ""} {
+            dict set drivers [get_full_name $driver] $slew
+        }
+    }
+    set moved 0
+    foreach driver_name [dict keys $drivers] {
+        set inst [get_cells -of_objects [get_pins $driver_name]]
+        set master [get_property $inst ref_name]
+        set stronger [stronger_cell $master]
+        if {$stronger eq ""} {
+            puts $eco_log [format "clock slew round %d: %s %s has no stronger cell (%.3f ns)" \
+                $round [get_full_name $inst] $master [dict get $drivers $driver_name]]
+            continue
+        }
+        replace_cell $inst $stronger
+        puts $eco_log [format "clock slew round %d: %s %s to %s (%.3f ns)" \
+            $round [get_full_name $inst] $master $stronger [dict get $drivers $driver_name]]
+        incr eco_count
+        incr moved
+    }
+    puts "eco: clock slew round $round, $moved clock drivers sized up"
+    if {$moved == 0} break
+}
+report_stage_slack "eco: electrical"
 
 # Hold: a delay cell ahead of each register or SRAM input that misses at the
 # fast corner, chosen by the deficit, where the slow-corner setup slack leaves
@@ -161,19 +297,6 @@ for {set round 0} {$round < 4} {incr round} {
 # Setup: the gate with the longest stage delay on each failing path goes up
 # one drive step, kept only where the path's slack improves, or gets a buffer
 # on its output where the kit has no stronger cell of its function.
-proc stronger_cell {master} {
-    if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base drive]} {
-        return ""
-    }
-    foreach next {2 4 8 16} {
-        if {$next <= $drive} continue
-        set cells [get_lib_cells -quiet */${base}_$next]
-        if {[llength $cells] && ![get_property [lindex $cells 0] dont_use]} {
-            return ${base}_$next
-        }
-    }
-    return ""
-}
 set eco_buffer sg13g2_buf_4
 set setup_tried [dict create]
 for {set round 0} {$round < 6} {incr round} {
@@ -244,9 +367,24 @@ foreach line $hold_skipped {
 close $eco_log
 report_stage_slack "eco: moved"
 
-# The new and larger cells are legalized; the cells that this moves get their
-# nets routed again too.
+# The new and larger cells are legalized around the others, which are locked
+# for it, so that only new and resized cells move; their nets are routed
+# again.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $masters_before $name] && \
+            [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "eco: [llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set touched 0
@@ -260,6 +398,7 @@ foreach net [$block getNets] {
     incr touched
 }
 puts "eco: $eco_count moves, $touched nets rerouted"
+
 
 # Guides for the nets without wires; the others keep their routing.
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
