@@ -20,7 +20,7 @@ proc clock_tree_below {inst} {
                     lappend pending $cell
                 } elseif {[string match sg13g2_*gcp* $master] || [string match sg13g2_mux2* $master]} {
                     incr gates
-                } elseif {$pin in {CLK A_CLK B_CLK}} {
+                } elseif {$pin in {CLK A_CLK B_CLK GATE_N}} {
                     lappend sinks "[$cell getName]/$pin"
                 }
             }

@@ -31,8 +31,13 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAMs: their VDD!, VDDARRAY! and VSS! pins run upright on Metal4, so
 # horizontal Metal5 straps cross them and carry the supply up to TopMetal1.
+# The rows stop 10 um from an SRAM's top and bottom edges. With a grid halo of
+# the same depth, the rail of the first row kept there reached into the halo
+# and lost its via stacks over the whole width of the SRAM, so that row was
+# fed from 800 um away (61 mV at 1.25 times full load in route-4). The halo
+# above and below is therefore half the row cut.
 define_pdn_grid -name sram -macro -cells [list $sram_1p $sram_2p] -voltage_domains CORE \
-    -halo [list $macro_halo [expr {$macro_halo / 2}]]
+    -halo [list $macro_halo [expr {$macro_halo / 4}]]
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -87,13 +87,14 @@ set clock_delay_buffer sg13g2_buf_4
 # window at the slow corner on placement parasitics, below the 0.6 ns skew
 # limit by the difference between estimated and extracted clock wires.
 set clock_balance_window 0.30
-# Clock nets are routed on Metal4 and Metal5 only, and estimated with the mean
-# of the two layers' correlated resistance and capacitance per micron: the
-# lower layers' resistance, which routed trunks took before, is up to 2.3
-# times this.
+# Clock trunks are routed on Metal4 and Metal5, and the nets that reach the
+# registers mostly on Metal2 and Metal3. The trunk estimate takes route-4's
+# extracted trunks at the slow corner, vias included (1.31 ohm and 0.170 fF
+# per micron), where the two layers' table values had read half the
+# resistance.
 set clock_layers Metal4-Metal5
-set clock_wire_res [expr {(6.31424e-04 + 6.84051e-04) / 2}]
-set clock_wire_cap [expr {(1.66454e-04 + 8.57431e-05) / 2}]
+set clock_wire_res 1.31e-03
+set clock_wire_cap 1.70e-04
 
 # routing
 set min_layer $::env(MIN_ROUTING_LAYER)
