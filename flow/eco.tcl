@@ -408,6 +408,29 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 50
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 
+# The rerouted nets can break the antenna ratio again (41 nets on route-4):
+# diodes and another routing pass, at most three rounds, with the other cells
+# locked so that only the diodes are placed.
+for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antenna.rpt]} {incr round} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend locked $inst
+        }
+    }
+    repair_antennas -iterations 5 -ratio_margin 10
+    foreach inst $locked {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    global_connect
+    detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
