@@ -4,7 +4,8 @@ import argparse
 import re
 import sys
 
-SCAN_FLOP = "sg13g2_sdfrbp_1"
+# every drive strength of the scan flop (the ECO can size one up)
+SCAN_FLOP = re.compile(r"sg13g2_sdfrbp_[0-9]+$")
 LOCKUP_LATCH = "sg13g2_dllrq_1"
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO", "p2c"}
 
@@ -59,7 +60,7 @@ def trace(chain, cells, drivers):
             fail(f"chain {chain}: net {net} has no driver after {len(members)} elements")
         name, pin = drivers[net]
         cell, pins = cells[name]
-        if cell == SCAN_FLOP and pin in ("Q", "Q_N"):
+        if SCAN_FLOP.match(cell) and pin in ("Q", "Q_N"):
             inversions += pin == "Q_N"
             members.append(("flop", name))
             net = pins.get("SCD")
@@ -93,9 +94,9 @@ def main():
     args = parser.parse_args()
 
     cells, drivers = read_netlist(args.netlist)
-    flops = {name for name, (cell, _) in cells.items() if cell == SCAN_FLOP}
+    flops = {name for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell)}
     if not flops:
-        fail(f"no {SCAN_FLOP} in {args.netlist}")
+        fail(f"no scan flop in {args.netlist}")
 
     seen = {}
     report = []
