@@ -277,14 +277,10 @@ for {set round 0} {$round < 4} {incr round} {
             continue
         }
         set cell [lindex $hold_cells $choice]
-        # A delay cell at an SRAM pin lands in the macro's halo, and detailed
-        # routing then stopped on a non-orthogonal wire (DRT-1010) at the pin:
-        # it goes beside the net's driver instead.
-        set place $pin
-        if {$macro} {
-            set place [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-        }
-        insert_buffer -load_pins $pin -buffer_cell $cell -location [pin_location $place] \
+        # The delay cell stands at the pin, so that the original driver keeps
+        # the long wire: beside the driver, route-4's delay cells drove the
+        # wires to the SRAM data pins with edges up to 2.2 ns.
+        insert_buffer -load_pins $pin -buffer_cell $cell -location [pin_location $pin] \
             -buffer_name eco_hold_$eco_count -net_name eco_hold_net_$eco_count
         puts $eco_log [format "hold round %d: %s before %s (hold %.3f, setup %.3f)" $round $cell $name $slack $setup_slack]
         incr eco_count
