@@ -131,6 +131,42 @@ cells after the stage, SRAMs excluded.
      - 0
      - 0 (detailed route)
      - not read
+   * - route-4 ECO
+     - route-4's routed database; ECO, final and views stages of df619bf by hand
+     - final database and GDS
+     - -0.371 final (extracted, slow)
+     - not read
+     - +0.043 final (extracted, fast)
+     - 0
+     - 0 (ECO detailed route, no antenna net)
+     - 1.462 (81,163 cells, 59.3% with SRAMs)
+   * - signoff-3
+     - route-4 ECO (df619bf)
+     - full sign-off run with --record
+     - -0.371 (func and mbist), sign-off
+     - 1.7 (func), sign-off
+     - func passes; -0.160 (scan_shift, fast), sign-off
+     - 0
+     - 0 markers (drc fails on its stale pending row only)
+     - 1.462
+   * - signoff-4
+     - route-4's routed database, ECO and final stages of 0de3aea
+     - sign-off of slack, electrical and clocks only
+     - -0.389 (func and mbist), sign-off
+     - 1.871 (func), sign-off
+     - func passes; -0.158 (scan_shift, fast), sign-off
+     - 0
+     - not run
+     - not read
+   * - route-5
+     - 7e940d0 (SRAM grid halo, trunk RC, latch balancing), stages before the route
+     - global route; detailed route stopped by hand
+     - +0.032 placed, +0.022 after the tree, -0.100 at global route
+     - not read
+     - +0.044 after the tree, -0.349 at global route (fast)
+     - not read
+     - not run
+     - not read
    * - signoff-2
      - route-4 without its ECO (final stage on the routed database), flow at 7767b43
      - sign-off without drc, lvs, gatesim and the RTL checks
@@ -272,8 +308,8 @@ inputs beside the net's driver instead of at the pin it stopped the same way.
 With every net on an SRAM pin routed again as a whole (4,818 nets), its first
 iteration still held 1.2 million violations at 60%, and the run was stopped
 and that change taken back. So route-4 has no routed ECO result, no final
-database and no sign-off run; the cause of the non-orthogonal wires is not
-found. The ECO test on route-2's routed database, without design repair at
+database and no sign-off run; the cause of the non-orthogonal wires was not
+found then (it is given under "ECO on route-4" below). The ECO test on route-2's routed database, without design repair at
 global route and without delay cells at SRAM pins, routed 198 nets with no
 violation.
 
@@ -363,3 +399,135 @@ four threads (27 minutes), found no marker: global densities Activ 37.8%,
 GatPoly 16.7%, Metal1 44.1%, Metal2 38.7%, Metal3 49.0%, Metal4 55.0%,
 Metal5 56.6%, TopMetal1 48.9%, TopMetal2 40.5%. The full DRC has not run on
 it.
+
+
+ECO on route-4
+==============
+
+The ECO stage extracted the routed database in its own session before
+editing and routing it. OpenRCX rewrites the database's wires in memory, and
+the detailed route that followed in the same session read some of them back
+as diagonal segments (DRT-1010) and, once those nets were rerouted, reported
+1.2 million shorts. A test on the same routed database without extraction,
+with 213 nets stripped, began with 139 to 267 markers and no DRT-1010. The
+extraction is now the stage ``route_rc`` (``flow/route_rc.tcl``), whose
+slow and fast SPEFs the ECO reads. The ECO also locks every unchanged cell
+while it legalizes, so 989 nets are rerouted where 4,818 were, and it sizes
+up the drivers of nets over a Liberty slew or capacitance limit (or splits
+the net with a buffer) and the clock buffers that drive a slow clock pin,
+before the hold and setup moves. Its first complete run routed with no
+violation but left 41 nets over the antenna ratio, so it now repairs
+antennas after its route, as the route stage does.
+
+The ECO, final and views stages of commit df619bf ran by hand on route-4's
+routed database (``make`` would have redone every stage, since
+``flow/settings.tcl`` changed after route-4 in lines that those stages do
+not read). Moves: 115 electrical (52 wire splits), 163 delay cells for hold,
+263 drive steps or buffers for setup, one clock buffer sized up; five leaf
+buffers of the bank data registers are already the strongest buffer and
+still drive 0.20 to 0.35 ns clock edges at the slow corner. Detailed
+route: no violation, no net over the antenna ratio.
+
+::
+
+   eco: routed: all groups slow setup slack -0.791 ns at u_core/u_bank_array/g_bank[1].u_cg/u_icg/GATE
+   eco: routed: all groups fast hold slack -0.160 ns at u_core/g_lane[3].u_lane/symbol_i[10]_reg/SCD
+   eco: moved: all groups slow setup slack -0.164 ns at u_core/u_detector/u_power/group_i_q[30]_reg/D
+   eco: moved: all groups fast hold slack 0.051 ns at u_core/u_detector/u_power/group_i_q[1]_reg/SCD
+   eco: 542 moves, 989 nets rerouted
+   eco: 0 nets over the antenna ratio
+   eco: 0 detailed-routing violations
+   final: all groups slow setup slack -0.371 ns at u_core/u_detector/u_power/group_i_q[31]_reg/D
+   final: all groups fast hold slack 0.043 ns at u_core/u_bank_array/g_bank[3].u_bank/u_macro/A_DIN[24]
+
+The moved figures time the new nets on pin loads only; extracted again in
+the final stage, setup reads -0.371 ns.
+
+
+Third sign-off run, signoff-3
+=============================
+
+signoff-3 is the full ``signoff run signoff/kinsale.toml --record -j 9`` on
+route-4's final database and GDS with the ECO (02:08 to 03:42). Its verdict
+is SIGNOFF FAIL with 24 checks passed. drc and record failed only on their
+pending rows, which were stale: the deck ran 863 KLayout rules and the
+density deck with no marker (781 markers inside black boxes, where a bond
+pad meets its I/O cell, are not counted), and the 17 figures were written to
+``runs/signoff.csv``. LVS compared 249,216 instances and 89,407 nets with no
+open or short. IR at full load: VDD 0.44% and VSS 0.15% (10.79 mW); its
+worst VDD point is ``wire32222`` at (366.2, 1924.5) um, the rail above bank 3
+whose via stacks the SRAM grid's halo took away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - check
+     - signoff-2 (route-4, no ECO)
+     - signoff-3 (route-4 with the ECO)
+   * - setup, slow
+     - -0.791 ns func and mbist
+     - -0.371 ns func and mbist, 13 endpoints (``u_detector/row_select_q``
+       to ``u_detector/u_power/group_i_q``)
+   * - hold
+     - -0.184 ns fast, -0.047 ns scan_shift slow
+     - func and mbist pass; scan_shift -0.160 ns fast, -0.123 ns typical,
+       -0.032 ns slow at the ADC pad registers
+   * - clock-pin slew, typical
+     - 284 ps at 28 pins
+     - 291 ps at 35 pins of bank data registers
+   * - electrical, slow
+     - slew up to 3.97 ns on 75 pins, 422 fF on 28 pins
+     - slew up to 2.164 ns at 51 SRAM data pins, 312.8 fF at one lockup
+       latch
+   * - drc
+     - not run on route-4
+     - no marker
+
+The scan_shift hold misses are input paths from the ADC pads, timed under
+the scan constraints, which the ECO's hold moves (under the func
+constraints) do not see. The SRAM data pin slews came from the ECO's own
+delay cells, which stood beside the net's driver and drove the long wire.
+With the delay cells at the pin (commit 0de3aea), the ECO and final stages
+ran again on the same routed database and signoff-4 (``--only
+slack,electrical,clocks``) read slew 0.610 ns at 2 SRAM data pins and
+319.6 fF at one buffer, setup -0.389 ns at 15 endpoints and the same
+scan_shift hold. Five leaf buffers of the bank data registers are already
+``sg13g2_buf_16`` and still give 0.20 to 0.35 ns clock edges at the slow
+corner, so the clock-pin slew needs those leaf nets split.
+
+Our own checks on route-4 with the ECO (df619bf): ``make clock-report``
+slow 2.528 to 3.570 ns (skew 1.042 ns, fails), fast 1.102 to 1.621 ns (skew
+0.519 ns, passes); ``make utilization`` 59.3% with SRAMs, 45.7% standard
+cells outside the keep-outs; ``make signal-layers`` passes; ``make
+scan-flush`` passes (8 chains, 1,352 shifts) after the chain tracer learned
+the larger scan flop that the ECO uses; ``make reset-x`` passes on the
+synthesized and the final netlist; ``make bist-final`` passes on all nine
+SRAMs; ``make power-final`` idle 49.3% and quarter load 81.5% (both fail);
+``make ir-125`` VDD 5.17% and VSS 1.58% (VDD fails); ``make power-bist``
+fails:
+
+::
+
+   run                                      coverage  stdcell_mw   sram_mw   core_mw   of_full
+   bank0                                       99.3%       6.115     8.949    15.064    102.1%
+   bank3                                       99.3%       6.761     8.965    15.726    106.6%
+   bank6                                       99.3%       6.881     8.967    15.849    107.4%
+   fifo_a                                      99.3%       4.586     3.864     8.451     57.3%
+
+A bank's March C- test reads or writes it every cycle, so its SRAM power is
+twice that of the full-load workload (8.96 against 4.39 mW).
+
+
+route-5
+=======
+
+route-5 is the flow of 7e940d0 from synthesis, at three threads: SRAM grid
+halo of 5 um above and below, trunk clock RC from route-4's extraction, and
+the lockup latches in the leaf-tree balancing. With the higher trunk RC the
+balancing put the core clock's sinks at 3.076 to 3.441 ns on placement
+parasitics (with the constraints' derates) and added 460 delay buffers,
+against 335 in route-4. Global route: setup -0.100 ns, hold -0.349 ns at the
+fast corner. Its detailed route was stopped by hand after three iterations
+to free the cores for sign-off; it has no routed result.
+

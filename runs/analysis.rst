@@ -117,6 +117,66 @@ total that the solver reports against it. One voltage source is placed per
 supply pad, where the pad's strap leaves the pad, in a square of the strap's
 width. The solver ties it to the nearest node of TopMetal2.
 
+Clock tree of route-4 after routing
+===================================
+
+The same 9,702 core_clk sinks were timed at the slow corner without derates
+on the tree database and on route-4's final database. Routed and extracted,
+they spread over 2.526 to 3.573 ns, where the tree stage's estimate gave
+2.320 to 3.001 ns (0.346 ns without the lockup latches). The global route's
+parasitics predict the routed arrivals far better than the placement
+estimate (correlation 0.85 against 0.39), but still read 0.33 ns less skew.
+
+.. list-table:: Causes of the routed skew, slow corner
+   :header-rows: 1
+
+   * - cause
+     - share
+     - evidence
+   * - trunks detour around the SRAMs
+     - about 0.39 ns
+     - 53 trunk nets are routed over 1.3 times their estimate (28.7 mm of
+       extra wire), each with a driver and load on two sides of an SRAM row;
+       Metal4 is the only vertical clock layer and the SRAMs block Metal1 to
+       Metal4. Each of the 300 latest sinks is behind 2.5 such nets on
+       average, none of the 300 earliest. On ``net30751`` (669 um HPWL,
+       1,469 um routed) the slew rises from 0.095 to 0.406 ns.
+   * - lockup latches outside the balancing
+     - 0.18 ns
+     - ``scan_lockup_6_59/GATE_N`` is the earliest sink, 0.18 ns ahead of
+       the next; the leaf-tree balancing collected only ``CLK``, ``A_CLK``
+       and ``B_CLK`` pins
+   * - trunk wire RC per micron
+     - about 0.135 ns
+     - extracted trunks (98% on Metal4 and Metal5) have 1.31 ohm and
+       0.170 fF per micron with vias, against 0.658 ohm and 0.126 fF in the
+       estimate; the nets that reach the registers run 94% on Metal2 and
+       Metal3 and are estimated with the signal RC, which is close
+   * - clock gates
+     - none
+     - the ``sg13g2_slgcp_1`` loads, slews and delays agree within 3%
+
+The latest sinks are the detector's pipeline registers behind two clock
+gates, whose root buffer stands between two SRAM rows so that each level of
+its tree crosses a row. The balancing only adds delay, so it cannot bring
+that branch under 3.5 ns. The flow now balances the latches too and takes
+the extracted trunk RC; shortening the detoured trunks is open.
+
+IR hot spot of route-4
+======================
+
+The 61 mV of ``make ir-125`` lies on the VDD rail of the first row above
+bank 3 (y = 1,924.02 um). The rows stop 10 um from each SRAM's top and
+bottom, and the SRAM grid had a halo of the same 10 um in which pdngen
+places none of the core grid's via stacks. That rail's lower edge lies
+9.9 um from the SRAM, so it lost its stacks over the whole width of banks 3
+and 7 and kept 7 of them between the columns, for a rail 2,210 um long. The
+cells at its west end (``wire32222`` at x = 366 um) drew their current over
+800 um of Metal1. The earlier final database showed the same kind of spot
+beside bank 3 on VSS. With the halo above and below at 5 um, the pdn stage
+on route-4's scan database gives that rail 31 stacks. route-5 carries the
+change to global route; no IR figure has been taken on it.
+
 Figures on the earlier final database
 =====================================
 
