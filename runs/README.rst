@@ -160,7 +160,7 @@ cells after the stage, SRAMs excluded.
      - not read
    * - route-5
      - 7e940d0 (SRAM grid halo, trunk RC, latch balancing), stages before the route
-     - global route; detailed route stopped by hand
+     - detailed route to 0 violations, stopped in its antenna round
      - +0.032 placed, +0.022 after the tree, -0.100 at global route
      - not read
      - +0.044 after the tree, -0.349 at global route (fast)
@@ -528,6 +528,9 @@ the lockup latches in the leaf-tree balancing. With the higher trunk RC the
 balancing put the core clock's sinks at 3.076 to 3.441 ns on placement
 parasitics (with the constraints' derates) and added 460 delay buffers,
 against 335 in route-4. Global route: setup -0.100 ns, hold -0.349 ns at the
-fast corner. Its detailed route was stopped by hand after three iterations
-to free the cores for sign-off; it has no routed result.
+fast corner. Its detailed route was stopped after three iterations to free
+the cores for sign-off and started again at six threads near the end of the
+session: it reached 0 violations, found 9 nets over the antenna ratio, and
+was stopped at the session's end in the routing pass after the diodes
+(11 markers left at that point), so it has no routed database.
 
