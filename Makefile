@@ -40,10 +40,10 @@ endef
 define openroad_stage
 	@mkdir -p $(BUILD)/$(1)
 	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log > /dev/null || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }
-	@grep -hE '^(floorplan|macros|scan|pdn|stitch|place|cts|scan_hold|global_route|route|route_rc|eco|final):' $(BUILD)/$(1)/$(1).log || true
+	@grep -hE '^(floorplan|macros|scan|pdn|stitch|place|cts|scan_hold|global_route|route|route_rc|clock_eco|clock_rc|eco_shift|eco|eco_rc|eco2|final):' $(BUILD)/$(1)/$(1).log || true
 endef
 
-.PHONY: all synth floorplan pads macros scan pdn global_place stitch place cts scan_hold global_route route route_rc eco finish views \
+.PHONY: all synth floorplan pads macros scan pdn global_place stitch place cts scan_hold global_route route route_rc clock_eco clock_rc eco_shift eco eco_rc eco2 finish views \
         cell-count check-floorplan ci-checks ci-flow early signoff clean FORCE
 
 all: place
@@ -111,12 +111,38 @@ $(eval $(call stamp,route_rc,$(call stage_db,route) flow/route_rc.tcl $(COMMON),
 $(ROUTE_SPEF) &: $(STAMPS)/route_rc.hash
 	$(call openroad_stage,route_rc)
 
-$(eval $(call stamp,eco,$(call stage_db,route) $(ROUTE_SPEF) flow/eco.tcl $(SDC) $(COMMON),))
+$(eval $(call stamp,clock_eco,$(call stage_db,route) $(ROUTE_SPEF) flow/clock_eco.tcl flow/eco_common.tcl flow/clock_balance.tcl $(SDC) $(COMMON),))
+$(call stage_db,clock_eco): $(STAMPS)/clock_eco.hash
+	$(call openroad_stage,clock_eco)
+
+CLOCK_ECO_SPEF := $(BUILD)/clock_rc/$(DESIGN).slow.spef $(BUILD)/clock_rc/$(DESIGN).fast.spef
+
+$(eval $(call stamp,clock_rc,$(call stage_db,clock_eco) flow/clock_rc.tcl flow/rc_extract.tcl $(COMMON),))
+$(CLOCK_ECO_SPEF) &: $(STAMPS)/clock_rc.hash
+	$(call openroad_stage,clock_rc)
+
+SHIFT_HOLD := $(BUILD)/eco_shift/$(DESIGN).hold.txt
+
+$(eval $(call stamp,eco_shift,$(call stage_db,clock_eco) $(CLOCK_ECO_SPEF) flow/eco_shift.tcl $(SDC) $(COMMON),))
+$(SHIFT_HOLD): $(STAMPS)/eco_shift.hash
+	$(call openroad_stage,eco_shift)
+
+$(eval $(call stamp,eco,$(call stage_db,clock_eco) $(CLOCK_ECO_SPEF) $(SHIFT_HOLD) flow/eco.tcl flow/eco_common.tcl $(SDC) $(COMMON),))
 $(call stage_db,eco): $(STAMPS)/eco.hash
 	$(call openroad_stage,eco)
 
+ECO_SPEF := $(BUILD)/eco_rc/$(DESIGN).slow.spef $(BUILD)/eco_rc/$(DESIGN).fast.spef
+
+$(eval $(call stamp,eco_rc,$(call stage_db,eco) flow/eco_rc.tcl flow/rc_extract.tcl $(COMMON),))
+$(ECO_SPEF) &: $(STAMPS)/eco_rc.hash
+	$(call openroad_stage,eco_rc)
+
+$(eval $(call stamp,eco2,$(call stage_db,eco) $(ECO_SPEF) flow/eco2.tcl flow/eco.tcl flow/eco_common.tcl $(SDC) $(COMMON),))
+$(call stage_db,eco2): $(STAMPS)/eco2.hash
+	$(call openroad_stage,eco2)
+
 # The final stage writes build/kinsale/final/, where the sign-off configuration reads it.
-$(eval $(call stamp,finish,$(call stage_db,eco) flow/finish.tcl $(SDC) $(COMMON),))
+$(eval $(call stamp,finish,$(call stage_db,eco2) flow/finish.tcl $(SDC) $(COMMON),))
 $(call stage_db,final): $(STAMPS)/finish.hash
 	$(call openroad_stage,finish)
 
@@ -146,7 +172,12 @@ scan_hold: $(call stage_db,scan_hold)
 global_route: $(call stage_db,global_route)
 route: $(call stage_db,route)
 route_rc: $(ROUTE_SPEF)
+clock_eco: $(call stage_db,clock_eco)
+clock_rc: $(CLOCK_ECO_SPEF)
+eco_shift: $(SHIFT_HOLD)
 eco: $(call stage_db,eco)
+eco_rc: $(ECO_SPEF)
+eco2: $(call stage_db,eco2)
 finish: $(call stage_db,final) doc/layout_routed.png
 views: $(BUILD)/views/$(DESIGN).gds
 
