@@ -159,14 +159,41 @@ cells after the stage, SRAMs excluded.
      - not run
      - not read
    * - route-5
-     - 7e940d0 (SRAM grid halo, trunk RC, latch balancing), stages before the route
-     - detailed route to 0 violations, stopped in its antenna round
-     - +0.032 placed, +0.022 after the tree, -0.100 at global route
+     - 7e940d0 (SRAM grid halo, trunk RC, latch balancing) through global route, route stage of ccc61f1
+     - detailed route with antenna repair
+     - +0.032 placed, +0.022 after the tree, -0.100 at global route, -0.692 extracted
      - not read
-     - +0.044 after the tree, -0.349 at global route (fast)
+     - +0.044 after the tree, -0.349 at global route, -0.113 extracted (fast)
+     - 0
+     - 0 (detailed route, no antenna net)
      - not read
+   * - route-5 one-pass ECO
+     - route-5's routed database; one ECO stage of a working tree on baf8a7b, final stage by hand
+     - final database
+     - +0.004 after the ECO moves, -0.744 final (extracted)
+     - not read
+     - +0.050 after the ECO moves, -0.029 final (extracted)
+     - 0
+     - 0 (ECO detailed route, no antenna net)
+     - not read
+   * - signoff-5
+     - route-5 one-pass ECO
+     - sign-off of slack, electrical and clocks only
+     - -0.744 (func and mbist), sign-off
+     - 2.641 (func), sign-off
+     - -0.035 (func, mbist and scan_shift, fast), sign-off
+     - 0
      - not run
      - not read
+   * - route-5 ECO stages
+     - route-5's routed database; clock_eco to eco2 and finish of e10ad0c by make
+     - final database
+     - -0.869 after the clock ECO, -0.227 after the first timing pass, +0.032 after the second pass's moves (extracted values except the last)
+     - not read
+     - -0.133 after the clock ECO, +0.024 after the first pass, +0.052 after the second pass's moves
+     - 0
+     - 0 in each ECO stage's detailed route, no antenna net
+     - see signoff-6
    * - signoff-2
      - route-4 without its ECO (final stage on the routed database), flow at 7767b43
      - sign-off without drc, lvs, gatesim and the RTL checks
@@ -522,15 +549,90 @@ twice that of the full-load workload (8.96 against 4.39 mW).
 route-5
 =======
 
-route-5 is the flow of 7e940d0 from synthesis, at three threads: SRAM grid
-halo of 5 um above and below, trunk clock RC from route-4's extraction, and
-the lockup latches in the leaf-tree balancing. With the higher trunk RC the
-balancing put the core clock's sinks at 3.076 to 3.441 ns on placement
-parasitics (with the constraints' derates) and added 460 delay buffers,
-against 335 in route-4. Global route: setup -0.100 ns, hold -0.349 ns at the
-fast corner. Its detailed route was stopped after three iterations to free
-the cores for sign-off and started again at six threads near the end of the
-session: it reached 0 violations, found 9 nets over the antenna ratio, and
-was stopped at the session's end in the routing pass after the diodes
-(11 markers left at that point), so it has no routed database.
+route-5 is the flow of 7e940d0 from synthesis: SRAM grid halo of 5 um above
+and below, trunk clock RC from route-4's extraction, and the lockup latches
+in the leaf-tree balancing. With the higher trunk RC the balancing put the
+core clock's sinks at 3.076 to 3.441 ns on placement parasitics (with the
+constraints' derates) and added 460 delay buffers, against 335 in route-4.
+Global route: setup -0.100 ns, hold -0.349 ns at the fast corner. The
+detailed route ran again from the global route database at twelve threads
+(05:11 to 05:59) and ended with no violation and no net over the antenna
+ratio.
 
+Extracted (``route_rc``), the routed design reads setup -0.692 ns at a bank
+data register and hold -0.113 ns at an SRAM data pin. ``make clock-report``
+on the routed database with those parasitics gives 2.716 to 3.541 ns at the
+slow corner (skew 0.826 ns, against 1.042 ns on route-4) and 1.183 to
+1.606 ns at the fast corner (skew 0.423 ns). The latest sinks are the
+detector's power registers behind its pipeline gate, the earliest the
+configuration registers.
+
+::
+
+   clock: slow insertion min 2.716 mean 2.990 max 3.541 ns (limit 3.500), skew 0.826 ns (limit 0.600)
+   clock: fast insertion min 1.183 mean 1.310 max 1.606 ns (limit 3.500), skew 0.423 ns (limit 0.600)
+
+
+ECO stages on route-5
+=====================
+
+A first ECO of the working tree (one stage, as on route-4, with the new
+shift-mode hold list, register sizing, and electrical and hold moves again
+after setup) estimated setup +0.004 ns and hold +0.050 ns after its moves.
+Routed and extracted in the final stage, it read setup -0.744 ns and hold
+-0.029 ns, and signoff-5 (``--only slack,electrical,clocks``) found:
+
+- setup -0.744 ns at 13 endpoints, all bank clock-gate enables
+  (``u_bank_array/rotation`` to ``g_bank[5].u_cg/u_icg/GATE``), through a
+  ``sg13g2_nand3_1`` that drove 147 fF with a 2.0 ns edge; the ECO had tried
+  a buffer there and taken it out, since this session's timing of the old
+  wire still read no gain;
+- hold -0.035 ns at 4 endpoints in every mode, with the same worst path
+  (a bank data register's scan input) in scan_shift as in func, where
+  signoff-3's worst scan_shift misses were the ADC pad registers
+  (-0.160 ns);
+- clock-pin slew 259 ps at 21 pins (291 ps at 35 in signoff-3);
+- slew 3.04 ns at 13 pins, at weak drivers whose wire splits stood halfway
+  along the wire, 302.6 fF at one register, and fanout 11 and 10 at two tree
+  buffers, the parents of the leaf buffers whose wires the ECO split.
+
+The timing in an ECO session follows resized cells exactly, but a new buffer
+or delay cell is timed without wires, while the old net keeps its extracted
+parasitics. The flow therefore now runs the routed ECO as three stages, each
+on an extraction of the one before: ``clock_eco`` (leaf wire splits beside
+the leaf buffer, or behind it where the parent's fanout is full, and delay
+buffers ahead of the early core_clk leaf trees and leaf buffers, counted
+from the extracted arrivals), then ``eco`` (electrical, hold in scan_shift
+from the ``eco_shift`` list and in func, setup, hold and electrical again),
+then ``eco2``, the same moves on the first pass's extraction. Wire-splitting
+buffers stand beside the weak driver, and a setup buffer behind an edge
+slower than 0.5 ns is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - stage
+     - moves
+     - result (extracted by the next stage)
+   * - clock_eco
+     - 10 leaf wires split (6 behind the leaf buffer), 106 delay buffers
+       ahead of tree roots and 185 ahead of leaf buffers
+     - sinks 2.900 to 3.655 ns slow (skew 0.755 ns), 1.288 to 1.724 ns fast;
+       setup -0.869 ns at a bank clock-gate enable, hold -0.133 ns
+   * - eco
+     - 162 delay cells for the scan_shift list, 121 for func hold, 72 setup
+       moves, 77 electrical; 846 nets rerouted
+     - setup -0.227 ns (sorter entry register), hold +0.024 ns
+   * - eco2
+     - 17 delay cells, 59 setup moves, 6 electrical; 183 nets rerouted
+     - see signoff-6
+
+The clock ECO narrowed the skew but raised the latest arrival from 3.541 to
+3.655 ns: one of its wire splits (``wire30752``, a repeater on a long trunk
+with four sinks) hung its new buffer on the trunk, whose 0.713 ns edge at
+that buffer's input made eight sinks of lane 3 0.21 ns later. It also made
+the bank clock-gate enables 0.18 ns worse, since the gates stand at the root
+and their enable paths start at the rotation counter, whose tree it delayed.
+Both are open: a repeater on a trunk is no leaf buffer to split, and the
+delay ahead of a tree should be held to its registers' launch slack.
