@@ -67,11 +67,12 @@ puts [format "clock_eco: core_clk, %d leaf trees, sinks from %.3f to %.3f ns bef
 # one drive step. A leaf buffer that is already the strongest one drives
 # sinks spread along an SRAM edge (route-4: 5 bank data registers over 420
 # um from one sg13g2_buf_16), so its wire is split instead: a second buffer of
-# the same cell, fed from the same net, is placed among the half of the sinks
-# farther from it and takes them over.
+# the same cell is placed among the half of the sinks farther from it and
+# takes them over.
 set clock_slew_slow 0.20
+set clock_split_reach 150.0
 proc split_clock_leaf {inst} {
-    global eco_log eco_count block cts_cluster_size arrival clock_nominal
+    global eco_log eco_count block cts_cluster_size arrival clock_nominal clock_split_reach
     set name [get_full_name $inst]
     set master [get_property $inst ref_name]
     set output_net [get_nets -of_objects [get_pins $name/X]]
@@ -112,7 +113,18 @@ proc split_clock_leaf {inst} {
             incr parent_loads
         }
     }
-    set behind [expr {$parent_loads >= $cts_cluster_size}]
+    set parent_distance 0.0
+    foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found px py
+            lassign [pin_location [get_pins $name/A]] ax ay
+            set parent_distance [expr {abs([ord::dbu_to_microns $px] - $ax) + abs([ord::dbu_to_microns $py] - $ay)}]
+        }
+    }
+    # A buffer far from its parent stands on a trunk (route-5: the repeater
+    # wire30752, whose second buffer on the trunk saw a 0.71 ns edge and made
+    # eight lane 3 sinks 0.21 ns later), so its split goes behind it too.
+    set behind [expr {$parent_loads >= $cts_cluster_size || $parent_distance > $clock_split_reach}]
     set feed [expr {$behind ? [[sta::sta_to_db_pin [get_pins $name/X]] getNet] : $input_net}]
     set clone eco_clock_split_$eco_count
     set db_inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $clone]

@@ -238,11 +238,42 @@ repair_hold first
 
 # Setup: the gate or register with the longest stage delay on each failing
 # path goes up one drive step, kept only where the path's slack improves, or
-# gets a buffer on its output where the kit has no stronger cell of its
-# function. Registers count: on route-4 a row select register of the detector
+# gets a buffer on its output behind a slow edge where the kit has no
+# stronger cell of its function. Registers count: on route-4 a row select register of the detector
 # drove 268 fF of wire with a 1.48 ns clock-to-output delay.
 set eco_buffer sg13g2_buf_8
 set eco_buffer_slew 0.5
+
+# An earlier pass's setup buffer on a failing path comes out where the edge
+# at its input is fast, since on a short net a buffer only adds its delay
+# (route-5: seven of them, 0.14 to 0.22 ns each, on the worst sorter path).
+set unbuffer {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
+        -group_path_count 500 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input"} continue
+        set inst [get_cells -of_objects $pin]
+        set name [get_full_name $inst]
+        if {![string match *eco_setup_* $name] || $name in $unbuffer} continue
+        if {[get_property $pin slew_max] < $eco_buffer_slew} {
+            lappend unbuffer $name
+        }
+    }
+}
+# One call a buffer: remove_buffers with an empty list takes out every
+# buffer of the design.
+set taken 0
+foreach name $unbuffer {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} continue
+    remove_buffers $cell
+    puts $eco_log "setup: $name taken out"
+    incr eco_count
+    incr taken
+}
+puts "$eco_to: $taken earlier setup buffers taken out"
+
 set setup_tried [dict create]
 for {set round 0} {$round < 6} {incr round} {
     set failing {}
@@ -285,21 +316,18 @@ for {set round 0} {$round < 6} {incr round} {
         set endpoint [get_pins $endpoint_name]
         if {$stronger eq ""} {
             # No stronger cell of this function: a buffer beside it takes its
-            # load. The old wire keeps its extracted parasitics in this
-            # session, so a slow edge keeps the buffer even where the timing
-            # here reads no gain (route-5: a sg13g2_nand3_1 drove 147 fF with
-            # a 2.0 ns edge into a clock gate enable).
-            set net [get_nets -of_objects $worst_pin]
+            # load, but only behind a slow edge, where the wire is long. The
+            # timing in this session cannot judge a buffer, since the old
+            # wire keeps its extracted parasitics: route-5's second pass kept
+            # buffers on short nets that its timing read as gains, and each
+            # cost 0.15 to 0.2 ns once routed.
             set driver_slew [get_property $worst_pin slew_max]
-            set buffer [insert_buffer -net $net -buffer_cell $eco_buffer -location [pin_location $worst_pin] \
-                -buffer_name eco_setup_$eco_count -net_name eco_setup_net_$eco_count]
-            set after [get_property $endpoint slack_max]
-            if {$after <= $slack && $driver_slew < $eco_buffer_slew} {
-                remove_buffers $buffer
-                incr eco_count
-                continue
-            }
-            puts $eco_log [format "setup round %d: %s after %s %s (%.3f to %.3f at %s)" $round $eco_buffer $name $master $slack $after $endpoint_name]
+            if {$driver_slew < $eco_buffer_slew} continue
+            set net [get_nets -of_objects $worst_pin]
+            insert_buffer -net $net -buffer_cell $eco_buffer -location [pin_location $worst_pin] \
+                -buffer_name eco_setup_$eco_count -net_name eco_setup_net_$eco_count
+            puts $eco_log [format "setup round %d: %s after %s %s (%.3f at %s, %.3f ns edge)" \
+                $round $eco_buffer $name $master $slack $endpoint_name $driver_slew]
             incr eco_count
             incr resized
             continue
