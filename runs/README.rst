@@ -193,7 +193,34 @@ cells after the stage, SRAMs excluded.
      - -0.133 after the clock ECO, +0.024 after the first pass, +0.052 after the second pass's moves
      - 0
      - 0 in each ECO stage's detailed route, no antenna net
-     - see signoff-6
+     - 1.472 (81,829 cells, 59.5% with SRAMs)
+   * - signoff-6
+     - route-5 ECO stages (e10ad0c)
+     - sign-off of slack, electrical, clocks and routing only
+     - -0.247 (func and mbist), sign-off
+     - 1.724 (func), sign-off
+     - -0.036 (func, mbist and scan_shift, fast), sign-off
+     - 0
+     - not run
+     - 1.472
+   * - signoff-7
+     - route-5 ECO stages (e10ad0c, records of 2bca6bd)
+     - full sign-off run with --record (``make signoff``)
+     - -0.247 (func and mbist), sign-off
+     - 1.724 (func), sign-off
+     - -0.036 (fast), sign-off
+     - 0
+     - 0 markers, LVS passes
+     - 1.472
+   * - eco3 trial
+     - route-5's final database; a third timing pass of 764ef11's ECO rules by hand
+     - final database (not GDS)
+     - -0.110 extracted, sign-off (signoff-8)
+     - 0.309 (func), sign-off
+     - passes in every mode, sign-off
+     - 0
+     - 0 (ECO detailed route, no antenna net)
+     - not read
    * - signoff-2
      - route-4 without its ECO (final stage on the routed database), flow at 7767b43
      - sign-off without drc, lvs, gatesim and the RTL checks
@@ -626,7 +653,8 @@ slower than 0.5 ns is kept.
      - setup -0.227 ns (sorter entry register), hold +0.024 ns
    * - eco2
      - 17 delay cells, 59 setup moves, 6 electrical; 183 nets rerouted
-     - see signoff-6
+     - setup -0.247 ns (17 endpoints), hold -0.036 ns at one SRAM data pin
+       (signoff-6)
 
 The clock ECO narrowed the skew but raised the latest arrival from 3.541 to
 3.655 ns: one of its wire splits (``wire30752``, a repeater on a long trunk
@@ -636,3 +664,122 @@ the bank clock-gate enables 0.18 ns worse, since the gates stand at the root
 and their enable paths start at the rotation counter, whose tree it delayed.
 Both are open: a repeater on a trunk is no leaf buffer to split, and the
 delay ahead of a tree should be held to its registers' launch slack.
+
+The final stage read the second pass's database at setup -0.247 ns and hold
+-0.057 ns. signoff-6 (``--only slack,electrical,clocks,routing``) found:
+
+- setup -0.247 ns in func and mbist at 17 endpoints (TNS 1.72 ns), from the
+  sorter's ``count_q`` to ``entry_power_q``; the worst path passes seven
+  ``eco_setup`` buffers of 0.14 to 0.22 ns each on short nets, which the
+  second pass kept because its own timing read them as gains;
+- hold -0.036 ns at one SRAM data pin (``g_bank[1]`` ``A_DIN[3]``) in func,
+  mbist and scan_shift;
+- electrical passes at every corner and mode (slew, capacitance, fanout);
+- clock-pin slew 330.45 ps at 23 pins of lane 3, behind the wire30752 split;
+- routing: the top-layer item only, as before.
+
+
+Fourth sign-off run, signoff-7
+==============================
+
+signoff-7 is ``make signoff`` in the checkout of route-5 at 2bca6bd (flow of
+e10ad0c; the stages through route were built by make at ccc61f1, whose files
+for those stages are the same, so make redid none of them), which ran the
+views stage and then ``signoff run signoff/kinsale.toml --record -j 11``
+(07:38 to 08:51). Its verdict is SIGNOFF OPEN: 26 checks pass, every
+failure is on the pending list (routing's top layer, slack, clocks), and
+frozen, rebuilt, levels, faults and record have nothing to judge. It is the
+first full run whose only failures are listed ones.
+
+::
+
+   PASS  electrical   28 of 28 items passed, 235 s
+   OPEN  slack        52 of 57 items passed, 240 s
+   OPEN  clocks       18 of 21 items passed, 320 s
+   OPEN  routing      5 of 6 items passed, 625 s
+   PASS  ir           2 of 2 items passed, 742 s
+   PASS  lvs          25 of 25 items passed, 1596 s
+   PASS  drc          3 of 3 items passed, 4385 s
+   SIGNOFF OPEN kinsale (not signed off): 26 passed; open: routing, slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+The deck ran 863 KLayout rules and density with no marker (781 markers
+inside black boxes, where a bond pad meets its I/O cell, are not counted).
+IR at full load: VDD 0.07% and VSS 0.06% at 10.94 mW (route-4: VDD 0.44%).
+Slack and clock figures are those of signoff-6. Sign-off's own
+``clock_skew_ns`` figure reads 1.48 ns; it is recorded, not judged, and is
+not the measure of our clock report. Standard cells 1.472 mm2 (81,829
+cells), SRAMs 1.297 mm2, 59.5% of the core.
+
+
+Third timing pass, eco3 trial
+=============================
+
+With the rules of 764ef11 (an earlier pass's setup buffer comes out where
+the edge at its input is faster than 0.5 ns; a new setup buffer only behind
+a slower edge), a third pass of ``flow/eco.tcl`` ran by hand on route-5's
+final database and its extraction, at two threads. It took out 22 buffers
+and made 6 moves, 31 nets were rerouted, with no violation and no antenna
+net. Its first attempt called ``remove_buffers`` with the list of 22 and
+removed 14,895 buffers (the command takes an empty or unresolved list as
+every buffer), so the stage now calls it once a buffer. The final stage ran
+on its database by hand, and signoff-8 (``--only slack,electrical,clocks``)
+read:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -0.10999 ns (at least 0), u_core/u_sorter/count_q[2]_reg/Q to u_core/u_sorter/entry_power_q[13]_reg/D; 8 of 21571 endpoints miss, by 0.3086 ns in all
+   fail slew/func/typ_1p20V_25C: 330.45 ps (at most 150), u_core/g_lane[3].u_lane/symbol_i[10]_reg/CLK; 23 of 10116 pins over
+
+Hold passes in every mode and corner, and electrical passes. This trial is
+not part of the flow at its commit: in a run from the routed database the
+same rules act in the first and second passes already. The clock ECO's new
+rule for buffers far from their parent (764ef11) has not run yet.
+
+
+Own checks on route-5 with its ECO stages
+=========================================
+
+On the final database of signoff-7 (e10ad0c):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - check
+     - figure
+     - verdict
+   * - ``make clock-report``
+     - slow 2.918 to 3.686 ns (skew 0.768 ns), fast 1.295 to 1.734 ns
+       (skew 0.439 ns)
+     - fails at the slow corner
+   * - ``make ir-125``
+     - VDD 4.45 mV (0.371%), VSS 2.73 mV (0.227%) at 1.25 times full load
+     - passes (route-4: VDD 5.17%); the SRAM grid halo of 5 um fixed it
+   * - ``make power-final``
+     - idle 5.185 of 10.513 mW standard cells (49.3%), quarter load 12.149
+       of 14.904 mW core (81.5%); clock network 2.696 mW at idle
+     - fails both ratios
+   * - ``make power-bist``
+     - OpenSTA stopped reading the first renamed BIST activity (``Error:
+       power_bist.tcl, 237 stoll``); the header of the dump and its 18,252
+       time stamps were read and look as in route-4's run, so the cause is
+       not found
+     - fails (cannot run); route-4's figures stand
+   * - ``make bist-final``
+     - March C- on all nine SRAMs, no mismatch
+     - passes
+   * - ``make scan-flush``
+     - 8 chains, 10,046 scan flops, 1,352 shifts at 50 ns
+     - passes
+   * - ``make reset-x``
+     - outputs known 200 host cycles after the resets, synthesized and final
+       netlists, both BIST modes
+     - passes
+   * - ``make utilization``
+     - 59.5% cells and SRAMs over the core, 46.0% standard cells outside the
+       SRAM keep-outs
+     - above the 53% the core was sized for
+   * - ``make signal-layers``
+     - no signal or clock wire above Metal5, 68 bond-pad port shapes on
+       TopMetal2
+     - passes

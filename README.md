@@ -13,60 +13,65 @@ pads, from SystemVerilog by our own Yosys and OpenROAD Tcl flow under make.
 
 ![Routed chip](doc/layout_routed.png)
 
-The picture is the routed design of route-4 after its ECO stage (made by
+The picture is the routed design of route-5 after its ECO stages (made by
 the final stage's `scripts/layout_picture.tcl`): banks 0 to 3 in the west
 column and 4 to 7 in the east, facing in pairs across their channels, the
 message FIFO at the north of the spine. The placed design is in
 `doc/layout_placed.png`.
 
-**Status: not signed off.** The full sign-off run signoff-3 (`signoff run
-signoff/kinsale.toml --record`, 93 minutes at 9 cores) on route-4's final database and
-GDS, with the ECO and views stages of commit df619bf, ended in SIGNOFF FAIL
-with 24 checks passed. drc and record failed only on their stale pending
-rows: the 863 KLayout rules and the density deck found no marker, and the
-figures went to `runs/signoff.csv`. LVS, antenna, grid, IR, power, equiv,
-rtl, sdc, crossings and gatesim pass. Open: setup (-0.371 ns, 13
-endpoints in the detector), hold in scan_shift at the ADC pad registers
-(-0.160 ns fast), clock-pin slew at the typical corner (291 ps at 35 bank
-data registers) and slew at SRAM data pins (2.164 ns at the slow corner),
-and the routing check's top layer (a tool item). The current ECO (commit
-0de3aea) cut the SRAM pin slew to 0.610 ns at 2 pins in signoff-4 (`--only
-slack,electrical,clocks`). Our own checks miss clock skew and insertion at
-the slow corner, both power ratios, IR at 1.25 times full load, BIST power,
-and utilization.
+**Status: not signed off.** The full sign-off run signoff-7 (`make signoff`, which
+ran `signoff run signoff/kinsale.toml --record -j 11`, 73 minutes) on route-5's
+final database and GDS, at commit 2bca6bd, whose flow is that of e10ad0c,
+ended in SIGNOFF OPEN: 26 checks pass and every failure is on the pending
+list. Open: setup (-0.247 ns at 17 sorter endpoints), hold at one SRAM data
+pin (-0.036 ns, fast corner, every mode), clock-pin slew at the typical
+corner (330 ps at 23 lane 3 registers) and the routing check's top layer (a
+tool item). DRC (863 KLayout rules and density, no marker), LVS, electrical,
+IR, power, antenna, grid, equiv, rtl, sdc, crossings and gatesim pass, and
+the figures went to `runs/signoff.csv`. A third timing pass with the rules
+of 764ef11, run by hand on the same database, took setup to -0.110 ns and
+closed hold in every mode (signoff-8, slack, electrical and clocks only).
+Our own checks miss clock skew and insertion at the slow corner, both power
+ratios and utilization; `make power-bist` cannot run on route-5's BIST
+activity.
 
-**RTL freeze** is declared at commit 5d1f206, the RTL of runs route-2 and
-route-4. From here on an RTL change needs a reason from a report, a review or
-a failing test, written in its commit.
+**RTL freeze** is declared at commit 5d1f206, the RTL of runs route-2,
+route-4 and route-5. From here on an RTL change needs a reason from a report,
+a review or a failing test, written in its commit.
 
 ## Targets
 
 Figures come from the run named beside them (runs are listed in
-`runs/README.rst`). route-4 ECO is the routed database of route-4 (frozen RTL)
-with the ECO, final and views stages of df619bf, and signoff-3 is the full
-sign-off run on it; signoff-4 judged slack, electrical and clocks after the
-ECO of 0de3aea on the same routed database. The bench, coverage and mutant
-figures are from signoff-3 and from the current commit in CI.
+`runs/README.rst`). route-5 is the flow of 7e940d0 from synthesis through
+global route, with the route stage and the routed ECO stages (clock ECO,
+two timing passes, each on its own extraction) of e10ad0c run by make;
+signoff-7 is the full sign-off run on its final database and GDS. The eco3
+trial is a third timing pass of 764ef11's rules run by hand on that final
+database, judged by signoff-8 (slack, electrical and clocks only). The bench,
+coverage and mutant figures are from signoff-7 and from the current commit
+in CI.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | 16 packets per 4,096-sample step, sustained | 16 (lowest over 5 measured steps) | `signoff --only bench`, run test=workload |
-| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | -0.371 ns in func and mbist, 13 endpoints (u_detector row select to the power group registers); -0.389 ns after the current ECO | signoff-3, signoff-4 |
-| timing, hold | 50 ps uncertainty, every corner and mode | func and mbist pass at every corner; scan_shift -0.160 ns fast, -0.032 ns slow at the ADC pad registers | signoff-3 |
-| port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | from the clock pad's edge; sign-off's sdc check passes | signoff-3 |
-| clock insertion delay | at most 3.5 ns from the pad | slow 2.53 to 3.57 ns (fails), fast 1.10 to 1.62 ns, extracted (`make clock-report`) | route-4 ECO |
-| clock skew | at most 0.6 ns | 1.04 ns slow (fails), 0.52 ns fast, extracted; causes in `runs/analysis.rst` | route-4 ECO |
-| modes | func, scan_shift, mbist | an SDC each, all three timed by sign-off | signoff-3 |
-| die | rectangular, aspect within 1.2:1, 68 pads | 2,935.68 x 2,831.22 um, aspect 1.04, 68 pads | route-4 ECO |
-| core utilization | 53% | 59.3% cells and SRAMs over the core (fails), 45.7% cells outside the SRAM keep-outs (`make utilization`) | route-4 ECO |
-| routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | no signal or clock wire above Metal5 (`make signal-layers`); the ports are the bond pads on TopMetal2 | route-4 ECO |
-| core supply pads | six VDD and six VSS over all edges | 6 and 6 | route-4 ECO |
-| static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | sign-off at full load: VDD 0.44%, VSS 0.15% (10.79 mW); `make ir-125` at 1.25 times: VDD 5.17% on the rail above bank 3 that lost its via stacks (fails), VSS 1.58% | signoff-3, route-4 ECO |
-| idle power | standard cells within 16% of full load | 49.3% on the final netlist, extracted (`make power-final`), fails | route-4 ECO |
-| quarter-load power | core with SRAMs within 40% of full load | 81.5% on the final netlist, extracted, fails | route-4 ECO |
-| BIST power | each BIST run below full-load power | banks 102.1% to 107.4% (fails), FIFO 57.3% (`make power-bist`); BIST passes on the final netlist (`make bist-final`) | route-4 ECO |
-| DRC and LVS | clean | no marker (863 KLayout rules and density), LVS passes | signoff-3 |
-| cells | about 32,000 (ceiling 64,000) | 61,023 after synthesis, with `LANES` = 4 | route-2 |
+| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | -0.247 ns in func and mbist, 17 endpoints (sorter count to entry power registers), fails; -0.110 ns at 8 endpoints after the eco3 trial | signoff-7, signoff-8 |
+| timing, hold | 50 ps uncertainty, every corner and mode | -0.036 ns at one SRAM data pin at the fast corner in every mode, fails; passes in every mode after the eco3 trial | signoff-7, signoff-8 |
+| port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | from the clock pad's edge; sign-off's sdc check passes | signoff-7 |
+| electrical | Liberty slew, capacitance, fanout 8 | passes at every corner and mode | signoff-7 |
+| clock-pin slew | 150 ps at the typical corner | 330 ps at 23 pins of lane 3 behind a clock ECO split on a trunk, fails | signoff-7 |
+| clock insertion delay | at most 3.5 ns from the pad | slow 2.92 to 3.69 ns (fails), fast 1.30 to 1.73 ns, extracted (`make clock-report`) | route-5 |
+| clock skew | at most 0.6 ns | 0.77 ns slow (fails; 0.83 ns before the clock ECO), 0.44 ns fast | route-5 |
+| modes | func, scan_shift, mbist | an SDC each, all three timed by sign-off | signoff-7 |
+| die | rectangular, aspect within 1.2:1, 68 pads | 2,935.68 x 2,831.22 um, aspect 1.04, 68 pads | route-5 |
+| core utilization | 53% | 59.5% cells and SRAMs over the core (fails), 46.0% cells outside the SRAM keep-outs (`make utilization`) | route-5 |
+| routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | no signal or clock wire above Metal5 (`make signal-layers`); the ports are the bond pads on TopMetal2 | route-5 |
+| core supply pads | six VDD and six VSS over all edges | 6 and 6 | route-5 |
+| static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | sign-off at full load: VDD 0.07%, VSS 0.06% (10.94 mW); `make ir-125` at 1.25 times: VDD 0.371%, VSS 0.227%, passes | signoff-7, route-5 |
+| idle power | standard cells within 16% of full load | 49.3% on the final netlist, extracted (`make power-final`), fails | route-5 |
+| quarter-load power | core with SRAMs within 40% of full load | 81.5% on the final netlist, extracted, fails | route-5 |
+| BIST power | each BIST run below full-load power | banks 102.1% to 107.4% (fails), FIFO 57.3% on route-4; `make power-bist` cannot run on route-5 (fails); BIST passes on route-5's final netlist (`make bist-final`) | route-4 ECO, route-5 |
+| DRC and LVS | clean | no marker (863 KLayout rules and density; 781 markers inside black boxes, where a bond pad meets its I/O cell, not counted), LVS passes | signoff-7 |
+| cells | about 32,000 (ceiling 64,000) | 61,023 after synthesis, with `LANES` = 4; 81,829 after the ECO stages | route-2, route-5 |
 | coverage | 90% of lines and branches | passes | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20; survivors in `runs/mutants.rst` | `signoff --only mutants` |
 
@@ -81,29 +86,33 @@ model and its cases; the RTL of every unit, frozen at 5d1f206; the chip
 testbench, whose twelve runs pass; coverage and mutants; the constraints of
 the three modes, whose pad budgets sign-off accepts; the flow from synthesis
 through the clock tree, global and detailed routing with antenna repair and
-fillers, a scripted ECO stage on the routed database that routes with no
-violation and no antenna net, the final database, views and GDS with seal
-ring and our own fill; the sign-off checks that pass in signoff-3 (among
-them drc, lvs, antenna, grid, ir, power, equiv, rtl, sdc, crossings,
-gatesim, structure, placement, macros); our scan flush, four-state reset
-and BIST checks on route-4's final netlist with the ECO; the signal layers.
+fillers, the routed ECO stages (clock ECO, shift-mode hold list, two timing
+passes, each on its own extraction, each routing with no violation and no
+antenna net), the final database, views and GDS with seal ring and our own
+fill; the sign-off checks that pass in signoff-7 (among them drc, lvs, electrical, antenna, grid, ir, power, equiv, rtl, sdc, crossings, gatesim, structure, placement, macros);
+IR drop at 1.25 times full load; our scan flush, four-state reset and BIST
+checks on route-5's final netlist; the signal layers.
 
-Open, each with its row in `signoff/pending`: setup (-0.371 ns) and hold in
-scan_shift at the ADC pad registers (-0.160 ns); clock skew at the slow
-corner (1.04 ns) and insertion (3.57 ns) after routing, mostly from clock
-trunks that detour round the SRAMs, and clock-pin slew at the typical corner
-on the bank data registers; slew at a few SRAM data pins; the power ratios,
-which still miss by far (49.3% and 81.5%; `runs/power_estimate.rst` and the
-route-4 records give the causes); BIST power of the banks above full load;
-the IR drop of `make ir-125` on the rail above bank 3 (cause found, the fix
-in the power grid stage not yet through the flow); utilization above the 53%
-the core was sized for. The routing check's top layer is a tool item: it
-counts the bond-pad ports on TopMetal2, and `make signal-layers` stands in
-for it. The flow at the current commit (SRAM grid halo, trunk clock RC,
-latch balancing, ECO delay cells at SRAM pins) has reached global route in
-route-5 only. A weak burst just before a step boundary that a stronger burst
-of the next step overlaps can be lost; the specification lists this under
-its known limitations.
+Open, each with its row in `signoff/pending`: setup (-0.247 ns at 17
+sorter endpoints, from buffers that the second timing pass kept on short
+nets; the rules of 764ef11 took it to -0.110 ns in a trial pass by hand) and
+hold at one SRAM data pin (-0.036 ns; passes after the trial pass);
+clock-pin slew at 23 lane 3 registers behind a clock ECO split on a trunk
+(the rule that caused it is changed in 764ef11, not yet run); clock skew
+(0.77 ns) and insertion (3.69 ns) at the slow corner, mostly from clock
+trunks that detour round the SRAMs; the power ratios, which still miss by
+far (49.3% and 81.5%; `runs/power_estimate.rst` gives the causes by unit);
+BIST power of the banks above full load (route-4) and `make power-bist`,
+which stops on route-5's activity; utilization above the 53% the core was
+sized for. The routing check's top layer is a tool item: it counts the
+bond-pad ports on TopMetal2, and `make signal-layers` stands in for it. A
+weak burst just before a step boundary that a stronger burst of the next
+step overlaps can be lost; the specification lists this under its known
+limitations.
+
+The flow at the current commit has not run from synthesis in one make: the
+stages through route of route-5 were built at ccc61f1, whose files for those
+stages are the same.
 
 ## Using it
 
