@@ -99,6 +99,22 @@ proc split_clock_leaf {inst} {
     set low_mean [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / double([llength $low])}]
     set high_mean [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / double([llength $high])}]
     set far [expr {abs($high_mean - $driver_position) > abs($low_mean - $driver_position) ? $high : $low}]
+
+    # Sinks that all lie far from their driver (route-5: the repeater
+    # wire30752 500 um north of its four lane 3 sinks, 343 ps at the
+    # typical corner after a split into halves) all go to a buffer behind it
+    # among them.
+    set all_far 1
+    foreach group [list $low $high] {
+        set gx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
+        set gy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group])}]
+        if {abs($gx - $dx) + abs($gy - $dy) <= $clock_split_reach} {
+            set all_far 0
+        }
+    }
+    if {$all_far} {
+        set far $sinks
+    }
     set cx [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far])}]
     set cy [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far])}]
 
@@ -124,7 +140,7 @@ proc split_clock_leaf {inst} {
     # A buffer far from its parent stands on a trunk (route-5: the repeater
     # wire30752, whose second buffer on the trunk saw a 0.71 ns edge and made
     # eight lane 3 sinks 0.21 ns later), so its split goes behind it too.
-    set behind [expr {$parent_loads >= $cts_cluster_size || $parent_distance > $clock_split_reach}]
+    set behind [expr {$all_far || $parent_loads >= $cts_cluster_size || $parent_distance > $clock_split_reach}]
     set feed [expr {$behind ? [[sta::sta_to_db_pin [get_pins $name/X]] getNet] : $input_net}]
     set clone eco_clock_split_$eco_count
     set db_inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $clone]

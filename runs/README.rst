@@ -212,6 +212,24 @@ cells after the stage, SRAMs excluded.
      - 0
      - 0 markers, LVS passes
      - 1.472
+   * - route-5 ECO stages, 764ef11
+     - route-5's routed database; clock_eco to eco2 and finish of 764ef11 by hand, at eight threads
+     - final database (not GDS)
+     - -0.869 after the clock ECO, -0.145 after the first pass, -0.131 final (extracted)
+     - 0.378 (func), sign-off (signoff-9)
+     - +0.020 after the first pass, -0.038 (fast), sign-off
+     - 0
+     - 0 in each ECO stage's detailed route, no antenna net
+     - not read
+   * - signoff-9
+     - route-5 ECO stages, 764ef11
+     - sign-off of slack, electrical and clocks only
+     - -0.131 (func and mbist), 6 endpoints, sign-off
+     - 0.378 (func), sign-off
+     - -0.038 (func, mbist and scan_shift, fast), sign-off
+     - 0
+     - not run
+     - not read
    * - eco3 trial
      - route-5's final database; a third timing pass of 764ef11's ECO rules by hand
      - final database (not GDS)
@@ -783,3 +801,45 @@ On the final database of signoff-7 (e10ad0c):
      - no signal or clock wire above Metal5, 68 bond-pad port shapes on
        TopMetal2
      - passes
+
+
+ECO stages of 764ef11 on route-5
+================================
+
+The stage scripts of 764ef11 ran by hand, in the make order, from route-5's
+routed database and its extraction (clock_eco 08:21 to eco2 and finish,
+09:19; the stages were not run by make, whose stamps there would have
+pointed at the other checkout's stages). The clock ECO split wire30752
+behind itself this time. The first timing pass took out no buffer (there
+were none of its own yet), put new setup buffers only behind slow edges, and
+routed to setup -0.145 ns and hold +0.020 ns; the second pass made 37 moves.
+signoff-9 (``--only slack,electrical,clocks``):
+
+::
+
+   PASS  electrical   28 of 28 items passed, 168 s
+   fail setup/func/slow_1p08V_125C: -0.13071 ns (at least 0), u_core/u_sorter/count_q[4]_reg/Q to u_core/u_sorter/entry_power_q[13]_reg/D; 6 of 21571 endpoints miss, by 0.3781 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.037837 ns (at least 0), u_core/u_bank_array/g_bank[1].din_q[3]_reg/Q to u_core/u_bank_array/g_bank[1].u_bank/u_macro/A_DIN[3]; 1 of 21524 endpoints miss, by 0.03784 ns in all
+   fail slew/func/typ_1p20V_25C: 342.87 ps (at most 150), u_core/g_lane[3].u_lane/symbol_i[10]_reg/CLK; 33 of 10116 pins over
+
+The hold miss is at the SRAM data pin of every run since signoff-6: the
+pin has two delay cells, and the ECO's own fast-corner timing reads it
+within its 0.05 ns margin while sign-off reads it 0.038 ns short. The
+difference is not yet found.
+
+``make clock-report`` on its final database: slow 2.912 to 3.582 ns (skew
+0.670 ns), fast 1.291 to 1.666 ns (skew 0.375 ns). The lane 3 clock pins
+stay slow because wire30752, a repeater that ``repair_clock_nets`` placed
+at (2123, 1171) um, drives its four sinks 500 um to the south: both halves
+of a split are far from it. The clock ECO now moves all the sinks of such a
+buffer to a new buffer behind it, among them; that rule has run in the
+clock ECO stage only, not yet through the timing passes and sign-off.
+
+That clock ECO stage, run by hand from route-5's routed database at eight
+threads (09:30 to 09:47), moved the four sinks of wire30752 to a buffer at
+(2118, 673) um and the five of one bank 3 leaf likewise. Extracted, our own
+reading of every register and SRAM clock pin at the slow corner gave a worst
+slew of 0.210 ns and one pin over 0.20 ns, against 0.397 ns and 14 pins for
+764ef11's clock ECO (the ECO's threshold; sign-off judges 150 ps at the
+typical corner, about 0.22 ns at the slow one). ``clock_report.tcl`` on it:
+slow 2.912 to 3.564 ns, skew 0.652 ns.
