@@ -60,7 +60,7 @@ in CI.
 | timing, hold | 50 ps uncertainty, every corner and mode | -0.036 ns at one SRAM data pin at the fast corner in every mode, fails (-0.038 ns with 764ef11's ECO stages); passes in every mode after the eco3 trial | signoff-7, signoff-9, signoff-8 |
 | port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | from the clock pad's edge; sign-off's sdc check passes | signoff-7 |
 | electrical | Liberty slew, capacitance, fanout 8 | passes at every corner and mode | signoff-7 |
-| clock-pin slew | 150 ps at the typical corner | 330 ps at 23 pins of lane 3 behind a clock ECO split on a trunk, fails | signoff-7 |
+| clock-pin slew | 150 ps at the typical corner | 330 ps at 23 pins of lane 3, behind a clock repeater 500 um away and a clock ECO split of it, fails; 343 ps at 33 pins with 764ef11's ECO stages | signoff-7, signoff-9 |
 | clock insertion delay | at most 3.5 ns from the pad | slow 2.92 to 3.69 ns (fails), fast 1.30 to 1.73 ns, extracted (`make clock-report`); slow 2.91 to 3.58 ns with 764ef11's ECO stages | route-5 |
 | clock skew | at most 0.6 ns | 0.77 ns slow (fails; 0.83 ns before the clock ECO, 0.67 ns with 764ef11's ECO stages), 0.44 ns fast | route-5 |
 | modes | func, scan_shift, mbist | an SDC each, all three timed by sign-off | signoff-7 |
@@ -99,8 +99,11 @@ Open, each with its row in `signoff/pending`: setup (-0.247 ns at 17
 sorter endpoints, from buffers that the second timing pass kept on short
 nets; the rules of 764ef11 took it to -0.110 ns in a trial pass by hand) and
 hold at one SRAM data pin (-0.036 ns; passes after the trial pass);
-clock-pin slew at 23 lane 3 registers behind a clock ECO split on a trunk
-(the rule that caused it is changed in 764ef11, not yet run); clock skew
+clock-pin slew at 23 lane 3 registers behind a repeater 500 um from its
+sinks (the clock ECO of 15aa660 moves such sinks behind a new buffer among
+them; its clock ECO stage alone reads the worst clock pin at 0.210 ns at the
+slow corner, our own reading, not yet through the timing passes and
+sign-off); clock skew
 (0.77 ns) and insertion (3.69 ns) at the slow corner, mostly from clock
 trunks that detour round the SRAMs; the power ratios, which still miss by
 far (49.3% and 81.5%; `runs/power_estimate.rst` gives the causes by unit);
