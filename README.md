@@ -129,6 +129,7 @@ KLayout, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in
     make synth             # synthesis and the cell count per unit
     make place             # floorplan, pads, macros, scan, power grid, placement
     make check-floorplan   # the placed design against its floorplan and scan targets
+    make finish            # clock tree, routing, the routed ECO stages and the final database
     make power             # idle, quarter and full-load power from the bench's activity
     make ci                # the landing checks (the test command)
     make signoff           # the whole flow and the sign-off run, recorded in runs/signoff.csv
