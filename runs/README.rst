@@ -230,6 +230,24 @@ cells after the stage, SRAMs excluded.
      - 0
      - not run
      - not read
+   * - route-5 ECO stages, 15aa660
+     - route-5's routed database; clock_eco to eco2 and finish of 15aa660 by hand
+     - final database (not GDS)
+     - -0.145 after the first pass, -0.128 final (extracted)
+     - 0.356 (func), sign-off (signoff-10)
+     - passes in every mode, sign-off
+     - 0
+     - 0 in each ECO stage's detailed route, no antenna net
+     - not read
+   * - signoff-10
+     - route-5 ECO stages, 15aa660
+     - sign-off of slack, electrical and clocks only
+     - -0.128 (func and mbist), 5 endpoints, sign-off
+     - 0.356 (func), sign-off
+     - passes (func, mbist and scan_shift), sign-off
+     - 0
+     - not run
+     - not read
    * - eco3 trial
      - route-5's final database; a third timing pass of 764ef11's ECO rules by hand
      - final database (not GDS)
@@ -843,3 +861,20 @@ slew of 0.210 ns and one pin over 0.20 ns, against 0.397 ns and 14 pins for
 764ef11's clock ECO (the ECO's threshold; sign-off judges 150 ps at the
 typical corner, about 0.22 ns at the slow one). ``clock_report.tcl`` on it:
 slow 2.912 to 3.564 ns, skew 0.652 ns.
+
+The timing passes and the final stage of 15aa660 then ran by hand on that
+clock ECO database (09:51 to 10:28), and signoff-10 (``--only
+slack,electrical,clocks``) read:
+
+::
+
+   OPEN  slack        55 of 57 items passed, 171 s
+   fail setup/func/slow_1p08V_125C: -0.12791 ns (at least 0), u_core/u_sorter/count_q[4]_reg/Q to u_core/u_sorter/entry_power_q[13]_reg/D; 5 of 21571 endpoints miss, by 0.3559 ns in all
+   fail slew/func/typ_1p20V_25C: 180.57 ps (at most 150), u_core/u_bank_array/g_bank[3].captured_q[41]_reg/CLK; 15 of 10116 pins over
+
+Hold passes in every mode and corner, and electrical passes (its only failed
+item was a stale pending row of the older checkout that ran it). The clock
+pins over the limit are bank data registers again, at 180.57 ps against
+330.45 ps. Our clock report on the final database: slow 2.914 to 3.567 ns,
+skew 0.653 ns. This is the best state of route-5, not signed off in full:
+no views, DRC or LVS ran on it.

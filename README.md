@@ -31,8 +31,10 @@ IR, power, antenna, grid, equiv, rtl, sdc, crossings and gatesim pass, and
 the figures went to `runs/signoff.csv`. A third timing pass with the rules
 of 764ef11, run by hand on the same database, took setup to -0.110 ns and
 closed hold in every mode (signoff-8, slack, electrical and clocks only),
-and the ECO stages of 764ef11, run by hand from route-5's routed database,
-reached setup -0.131 ns and hold -0.038 ns (signoff-9).
+and the ECO stages of 15aa660, run by hand from route-5's routed database,
+reached setup -0.128 ns at 5 endpoints with hold passing in every mode and
+clock-pin slew 181 ps at 15 pins (signoff-10, slack, electrical and clocks
+only; no GDS, DRC or LVS on that database).
 Our own checks miss clock skew and insertion at the slow corner, both power
 ratios and utilization; `make power-bist` cannot run on route-5's BIST
 activity.
@@ -56,13 +58,13 @@ in CI.
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | 16 packets per 4,096-sample step, sustained | 16 (lowest over 5 measured steps) | `signoff --only bench`, run test=workload |
-| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | -0.247 ns in func and mbist, 17 endpoints (sorter count to entry power registers), fails; -0.131 ns at 6 endpoints with the ECO stages of 764ef11; -0.110 ns at 8 endpoints after the eco3 trial | signoff-7, signoff-9, signoff-8 |
-| timing, hold | 50 ps uncertainty, every corner and mode | -0.036 ns at one SRAM data pin at the fast corner in every mode, fails (-0.038 ns with 764ef11's ECO stages); passes in every mode after the eco3 trial | signoff-7, signoff-9, signoff-8 |
+| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | -0.247 ns in func and mbist, 17 endpoints (sorter count to entry power registers), fails; -0.128 ns at 5 endpoints with the ECO stages of 15aa660 | signoff-7, signoff-10 |
+| timing, hold | 50 ps uncertainty, every corner and mode | -0.036 ns at one SRAM data pin at the fast corner in every mode, fails; passes in every mode with the ECO stages of 15aa660 | signoff-7, signoff-10 |
 | port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | from the clock pad's edge; sign-off's sdc check passes | signoff-7 |
 | electrical | Liberty slew, capacitance, fanout 8 | passes at every corner and mode | signoff-7 |
-| clock-pin slew | 150 ps at the typical corner | 330 ps at 23 pins of lane 3, behind a clock repeater 500 um away and a clock ECO split of it, fails; 343 ps at 33 pins with 764ef11's ECO stages | signoff-7, signoff-9 |
-| clock insertion delay | at most 3.5 ns from the pad | slow 2.92 to 3.69 ns (fails), fast 1.30 to 1.73 ns, extracted (`make clock-report`); slow 2.91 to 3.58 ns with 764ef11's ECO stages | route-5 |
-| clock skew | at most 0.6 ns | 0.77 ns slow (fails; 0.83 ns before the clock ECO, 0.67 ns with 764ef11's ECO stages), 0.44 ns fast | route-5 |
+| clock-pin slew | 150 ps at the typical corner | 330 ps at 23 pins of lane 3, behind a clock repeater 500 um away and a clock ECO split of it, fails; 181 ps at 15 bank data registers with the ECO stages of 15aa660 | signoff-7, signoff-10 |
+| clock insertion delay | at most 3.5 ns from the pad | slow 2.92 to 3.69 ns (fails), fast 1.30 to 1.73 ns, extracted (`make clock-report`); slow 2.91 to 3.57 ns with the ECO stages of 15aa660 | route-5 |
+| clock skew | at most 0.6 ns | 0.77 ns slow (fails; 0.83 ns before the clock ECO, 0.65 ns with the ECO stages of 15aa660), 0.44 ns fast | route-5 |
 | modes | func, scan_shift, mbist | an SDC each, all three timed by sign-off | signoff-7 |
 | die | rectangular, aspect within 1.2:1, 68 pads | 2,935.68 x 2,831.22 um, aspect 1.04, 68 pads | route-5 |
 | core utilization | 53% | 59.5% cells and SRAMs over the core (fails), 46.0% cells outside the SRAM keep-outs (`make utilization`) | route-5 |
