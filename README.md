@@ -98,15 +98,14 @@ IR drop at 1.25 times full load; our scan flush, four-state reset and BIST
 checks on route-5's final netlist; the signal layers.
 
 Open, each with its row in `signoff/pending`: setup (-0.247 ns at 17
-sorter endpoints, from buffers that the second timing pass kept on short
-nets; the rules of 764ef11 took it to -0.110 ns in a trial pass by hand) and
-hold at one SRAM data pin (-0.036 ns; passes after the trial pass);
-clock-pin slew at 23 lane 3 registers behind a repeater 500 um from its
-sinks (the clock ECO of 15aa660 moves such sinks behind a new buffer among
-them; its clock ECO stage alone reads the worst clock pin at 0.210 ns at the
-slow corner, our own reading, not yet through the timing passes and
-sign-off); clock skew
-(0.77 ns) and insertion (3.69 ns) at the slow corner, mostly from clock
+sorter endpoints in signoff-7, from buffers that the second timing pass kept
+on short nets; -0.128 ns at 5 endpoints with the ECO stages of 15aa660, run
+by hand) and hold at one SRAM data pin (-0.036 ns; passes with 15aa660's
+stages); clock-pin slew at 23 lane 3 registers behind a repeater 500 um from
+its sinks (15aa660's clock ECO moves such sinks behind a new buffer among
+them: 181 ps at 15 bank data registers in signoff-10); clock skew (0.77 ns,
+0.65 ns with 15aa660's stages) and insertion (3.69 ns, 3.57 ns) at the slow
+corner, mostly from clock
 trunks that detour round the SRAMs; the power ratios, which still miss by
 far (49.3% and 81.5%; `runs/power_estimate.rst` gives the causes by unit);
 BIST power of the banks above full load (route-4) and `make power-bist`,
