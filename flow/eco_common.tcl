@@ -1,4 +1,4 @@
-# Shared steps of the clock and timing ECO stages on the routed database
+# Steps common to the clock and timing ECO stages on the routed database
 
 # where each net's pins stand, to find the nets that an ECO touches
 proc net_pins {net} {
