@@ -6,13 +6,15 @@ up as a pin path, in which a '/' or bracket inside an escaped instance name
 must itself be escaped. Simulators dump the flat netlist's escaped names
 without their escapes, so we name each pin here in OpenSTA's form. A pin
 whose cell the dump does not open (Icarus at one level) takes the code of
-its net. The body is copied unchanged.
+its net. A vector, of a chip port or of a cell's port, is also given a scalar
+code for each of its bits, whose changes are added to the body; a cell's
+vector port is declared by its bits alone. The body keeps the scalar changes
+and those of the vectors that the new header declares.
 
 usage: vcd_pins.py NETLIST SCOPE [SUMMARY] < dump.vcd > pins.vcd
 """
 
 import re
-import shutil
 import sys
 
 
@@ -168,6 +170,9 @@ def read_header(stream, scope):
         elif words[0] == "$var" and stack[:depth] == scope and len(stack) <= depth + 1:
             if words[-1] != "$end" or len(words) not in (6, 7):
                 fail(f"unparsed variable: {line.strip()}")
+            # The SRAM models' reals, integers and parameters are no pins.
+            if words[1] not in ("wire", "reg", "tri", "logic", "bit"):
+                continue
             width = int(words[2])
             code = words[3]
             name = plain(words[4])
@@ -203,6 +208,19 @@ def main():
     codes = set(nets.values()) | {code for code, *_ in buses.values()}
     codes |= {code for ports in cells.values() for code, _ in ports.values()}
     split = {}
+    split_widths = {}
+
+    def split_bit(code, width, msb, bit):
+        bits = split.setdefault(code, {})
+        split_widths[code] = width
+        if bit not in bits:
+            new = f"~{len(codes)}"
+            while new in codes:
+                new += "~"
+            codes.add(new)
+            # index of the bit in the value string, most significant first
+            bits[bit] = (new, abs(msb - bit))
+        return bits[bit][0]
 
     def bus_bit(net):
         match = re.fullmatch(r"(.*)\[(\d+)\]", net)
@@ -212,15 +230,10 @@ def main():
         bit = int(match.group(2))
         if not min(msb, lsb) <= bit <= max(msb, lsb):
             return None
-        bits = split.setdefault(code, {})
-        if bit not in bits:
-            new = f"~{len(codes)}"
-            while new in codes:
-                new += "~"
-            codes.add(new)
-            # index of the bit in the value string, most significant first
-            bits[bit] = (new, abs(msb - bit))
-        return bits[bit][0]
+        return split_bit(code, width, msb, bit)
+
+    # codes that the new header declares as they were dumped
+    declared = set()
 
     # pins by source: a port of a cell scope, else the pin's net
     out = []
@@ -234,9 +247,19 @@ def main():
         prefix = sta_name(instance)
         written = set()
         for name, (code, width) in ports.items():
-            out.append(f"$var wire {width} {code} {prefix}/{name} $end\n")
             base = re.sub(r"\[.*", "", name)
             written.add(base)
+            # A vector port is declared bit by bit: OpenSTA reads a vector's
+            # value as one integer, and stops on a 64-bit one of all ones
+            # ("stoll", an SRAM's data in a March C- write).
+            match = re.fullmatch(r"(.*)\[(\d+):(\d+)\]", name) if width > 1 else None
+            if match:
+                msb, lsb = int(match.group(2)), int(match.group(3))
+                for bit in range(min(msb, lsb), max(msb, lsb) + 1):
+                    out.append(f"$var wire 1 {split_bit(code, width, msb, bit)} {prefix}/{base}[{bit}] $end\n")
+            else:
+                out.append(f"$var wire {width} {code} {prefix}/{name} $end\n")
+                declared.add(code)
         for pin, net in connections:
             if re.sub(r"\[.*", "", pin) in written:
                 counts["cell"] += 1
@@ -245,6 +268,7 @@ def main():
                 missing.append(f"{instance}/{pin} tied to a constant")
             elif net in nets:
                 out.append(f"$var wire 1 {nets[net]} {prefix}/{pin} $end\n")
+                declared.add(nets[net])
                 counts["net"] += 1
             elif bus_bit(net):
                 out.append(f"$var wire 1 {bus_bit(net)} {prefix}/{pin} $end\n")
@@ -254,8 +278,10 @@ def main():
                 missing.append(f"{instance}/{pin} on {net}")
     for name in sorted(port_bits & set(nets)):
         out.append(f"$var wire 1 {nets[name]} {name} $end\n")
+        declared.add(nets[name])
     for name, (code, width, msb, lsb) in sorted(buses.items()):
         out.append(f"$var wire {width} {code} {name} [{msb}:{lsb}] $end\n")
+        declared.add(code)
 
     header = []
     for line in lines:
@@ -270,22 +296,24 @@ def main():
     sink = sys.stdout.buffer
     for line in header:
         sink.write(line.encode("utf-8", "surrogateescape"))
-    if split:
-        widths = {code: width for code, width, *_ in buses.values()}
-        for raw in source:
+    for raw in source:
+        if raw[:1] not in (b"b", b"B", b"r", b"R"):
             sink.write(raw)
-            if raw[:1] not in (b"b", b"B"):
-                continue
-            value, code = raw.decode().split()
-            if code not in split:
-                continue
-            value = value[1:].lower()
-            fill = value[0] if value[0] in "xz" else "0"
-            value = value.rjust(widths[code], fill)
-            for new, index in split[code].values():
-                sink.write(f"{value[index]}{new}\n".encode())
-    else:
-        shutil.copyfileobj(source, sink, 1 << 22)
+            continue
+        value, code = raw.decode().split()
+        # A vector or real that the new header does not declare is left out:
+        # the cells' own vectors, named by their bits alone, and the SRAM
+        # models' inner signals below the cell scopes, whose values OpenSTA
+        # would read and stop on all the same.
+        if code in declared:
+            sink.write(raw)
+        if code not in split:
+            continue
+        value = value[1:].lower()
+        fill = value[0] if value[0] in "xz" else "0"
+        value = value.rjust(split_widths[code], fill)
+        for new, index in split[code].values():
+            sink.write(f"{value[index]}{new}\n".encode())
     sink.flush()
 
     summary = (f"vcd_pins: {len(pins)} connected pins, {counts['cell']} from cell scopes, {counts['net']} from their "
