@@ -62,14 +62,16 @@ puts [format "clock_eco: core_clk, %d leaf trees, sinks from %.3f to %.3f ns bef
 
 
 # Clock pins: sign-off holds every clock pin's slew to 150 ps at the typical
-# corner. The slow corner is about 1.5 times slower, so each clock buffer that
-# drives a register or SRAM clock pin over 0.20 ns at the slow corner goes up
-# one drive step. A leaf buffer that is already the strongest one drives
+# corner. The slow corner reads about 1.27 times that (signoff-10's
+# parasitics: 195.0 against 153.3 ps at a bank row register, 225.1 against
+# 180.6 ps at a bank data register), so each clock buffer that drives a
+# register or SRAM clock pin over 0.17 ns at the slow corner, about 134 ps at
+# the typical one, goes up one drive step. A leaf buffer that is already the strongest one drives
 # sinks spread along an SRAM edge (route-4: 5 bank data registers over 420
 # um from one sg13g2_buf_16), so its wire is split instead: a second buffer of
 # the same cell is placed among the half of the sinks farther from it and
 # takes them over.
-set clock_slew_slow 0.20
+set clock_slew_slow 0.17
 set clock_split_reach 150.0
 proc split_clock_leaf {inst} {
     global eco_log eco_count block cts_cluster_size arrival clock_nominal clock_split_reach
@@ -103,17 +105,36 @@ proc split_clock_leaf {inst} {
     # Sinks that all lie far from their driver (route-5: the repeater
     # wire30752 500 um north of its four lane 3 sinks, 343 ps at the
     # typical corner after a split into halves) all go to a buffer behind it
-    # among them.
+    # among them. Each sink counts, not the halves' centres: a bank row
+    # register 50 um from its leaf buffer went 250 um away with three data
+    # registers when the halves' centres stood far.
     set all_far 1
-    foreach group [list $low $high] {
-        set gx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
-        set gy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group])}]
-        if {abs($gx - $dx) + abs($gy - $dy) <= $clock_split_reach} {
+    foreach sink $sinks {
+        lassign $sink pin sx sy
+        if {abs($sx - $dx) + abs($sy - $dy) <= $clock_split_reach} {
             set all_far 0
         }
     }
     if {$all_far} {
         set far $sinks
+    } else {
+        # Each sink then goes to the nearer of the driver and the far group's
+        # centre, twice over (route-5: a bank data register 360 um from its
+        # leaf buffer stayed on it at 181 ps at the typical corner, beside two
+        # sinks that went to a split 20 um away).
+        for {set pass 0} {$pass < 2} {incr pass} {
+            set cx [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far])}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far])}]
+            set nearer {}
+            foreach sink $sinks {
+                lassign $sink pin sx sy
+                if {abs($sx - $cx) + abs($sy - $cy) < abs($sx - $dx) + abs($sy - $dy)} {
+                    lappend nearer $sink
+                }
+            }
+            if {[llength $nearer] == 0} break
+            set far $nearer
+        }
     }
     set cx [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far])}]
     set cy [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far])}]

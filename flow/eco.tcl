@@ -9,7 +9,7 @@
 # its own moves with the netlist editing commands, which leave the router
 # alone: first one drive step up (or a buffer that splits the wire) for each
 # driver of a net over its Liberty slew or capacitance limit; then a delay
-# cell ahead of each register input that misses hold at the fast corner, in
+# cell ahead of each register input that misses hold at either corner, in
 # scan_shift from the list of the eco_shift stage and then in func; then one
 # drive step up (or an output buffer) for the slowest gate or register of
 # each path that misses setup at the slow corner; then hold and the electrical
@@ -24,6 +24,11 @@ if {![info exists eco_from]} {
     set eco_rc clock_rc
     set eco_to eco
     set eco_shift_list eco_shift
+    set eco_split_registers 1
+}
+# the hold margin at SRAM inputs; the last pass widens it
+if {![info exists sram_hold_margin]} {
+    set sram_hold_margin $hold_margin
 }
 read_db [stage_file $eco_from]
 define_corners slow fast
@@ -132,6 +137,17 @@ proc repair_electrical {pass} {
             set master [get_property $inst ref_name]
             if {[string match RM_* $master] || [string match sg13g2_IOPad* $master]} continue
             set stronger [stronger_cell $master]
+            # A register is not sized up in the first pass: its clock net
+            # then loses its wires and is routed again (route-5: bank data
+            # registers sized up by this step stood on leaf nets whose clock
+            # pins went from 160 to 201 ps at the slow corner). Its wire is
+            # split instead. The last pass sizes it, since this session
+            # times a split with the old wire on the register and none on
+            # the buffer: a split in the last pass left a bank data pin 0.16
+            # ns short of hold that the session read within its margin.
+            if {$::eco_split_registers && [get_pins -quiet [get_full_name $inst]/CLK] ne ""} {
+                set stronger ""
+            }
             if {$stronger ne ""} {
                 replace_cell $inst $stronger
                 puts $eco_log "electrical $pass round $round: [get_full_name $inst] $master to $stronger"
@@ -160,24 +176,29 @@ repair_electrical first
 
 report_stage_slack "$eco_to: electrical"
 
-# Hold: a delay cell ahead of each register or SRAM input that misses at the
-# fast corner, chosen by the deficit, where the slow-corner setup slack leaves
-# room.
+# Hold: a delay cell ahead of each register or SRAM input that misses at
+# either corner (an SRAM's data pins want more hold time at the slow corner:
+# 0.16 ns short there against 0.08 ns at the fast one), chosen by the
+# deficit, where the slow-corner setup slack leaves room.
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # their delays at the fast corner and the slow corner, ns (lower bounds)
 set hold_fast {0.15 0.25 0.35}
 set hold_slow {0.45 0.75 1.05}
 set hold_skipped {}
 proc insert_hold_cell {name slack tag} {
-    global hold_cells hold_fast hold_slow hold_skipped hold_margin setup_margin eco_log eco_count
+    global hold_cells hold_fast hold_slow hold_skipped hold_margin sram_hold_margin setup_margin eco_log eco_count
     set pin [get_pins -quiet $name]
     set port [lindex [split $name /] end]
     set macro [expr {$pin ne "" && [string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]}]
+    set margin [expr {$macro ? $sram_hold_margin : $hold_margin}]
+    if {$slack >= $margin} {
+        return 0
+    }
     if {$pin eq "" || !($port in {D SCD} || ($macro && ![string match *CLK* $port]))} {
         lappend hold_skipped "$name not a register or SRAM data input"
         return 0
     }
-    set deficit [expr {$hold_margin - $slack}]
+    set deficit [expr {$margin - $slack}]
     set setup_slack [get_property $pin slack_max]
     set choice -1
     for {set i 0} {$i < [llength $hold_cells]} {incr i} {
@@ -217,11 +238,11 @@ if {$eco_shift_list ne ""} {
 # The func rounds run once here and once after the setup moves, whose larger
 # registers launch earlier.
 proc repair_hold {pass} {
-    global hold_margin
+    global hold_margin sram_hold_margin
     for {set round 0} {$round < 4} {incr round} {
         # Path ends go stale once the netlist changes: read them all first.
         set failing {}
-        foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+        foreach path [find_timing_paths -path_delay min -slack_max [expr {max($hold_margin, $sram_hold_margin)}] \
                 -group_path_count 2000 -endpoint_path_count 1] {
             lappend failing [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
         }
@@ -243,12 +264,16 @@ repair_hold first
 # drove 268 fF of wire with a 1.48 ns clock-to-output delay.
 set eco_buffer sg13g2_buf_8
 set eco_buffer_slew 0.5
+# Paths are repaired to this slack, not to zero: the routed result of a
+# pass read up to 0.03 ns below the session's estimate (a FIFO check
+# register, +0.028 ns estimated and -0.002 ns in sign-off).
+set eco_setup_target 0.03
 
 # An earlier pass's setup buffer on a failing path comes out where the edge
 # at its input is fast, since on a short net a buffer only adds its delay
 # (route-5: seven of them, 0.14 to 0.22 ns each, on the worst sorter path).
 set unbuffer {}
-foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_target \
         -group_path_count 500 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -277,7 +302,7 @@ puts "$eco_to: $taken earlier setup buffers taken out"
 set setup_tried [dict create]
 for {set round 0} {$round < 6} {incr round} {
     set failing {}
-    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_target \
             -group_path_count 500 -endpoint_path_count 1] {
         set points {}
         foreach point [get_property $path points] {
@@ -345,6 +370,87 @@ for {set round 0} {$round < 6} {incr round} {
     puts "$eco_to: setup round $round, $resized gates sized up"
     if {$resized == 0} break
 }
+
+# Useful skew: a register that still misses setup once no gate on its path
+# can be sized up (route-5: five sorter entry registers behind a chain of
+# nand3_1, which the kit has in one drive only) gets clock delay buffers
+# ahead of its clock pin, as many as its deficit asks for and as the
+# following bounds leave:
+#  - its clock arrives no later than the latest core_clk sink, so that the
+#    tree's spread, and with it the skew, does not grow;
+#  - every path that it launches keeps the setup margin at the slow corner;
+#  - its own inputs keep the hold margin, counting each buffer at its slow
+#    delay, the larger one.
+# Each buffer stands at the clock pin and drives that pin alone.
+set skew_nominal 0.13
+set skew_limit 3
+set clock_latest 0.0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set time [get_property $pin arrival_max_rise]
+    if {$time ne "" && $time > $clock_latest} {
+        set clock_latest $time
+    }
+}
+set skew_buffers 0
+# Path ends go stale once the netlist changes: read their names first.
+set skew_endpoints {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_target \
+        -group_path_count 500 -endpoint_path_count 1] {
+    lappend skew_endpoints [get_full_name [get_property $path endpoint]]
+}
+foreach endpoint_name $skew_endpoints {
+    set endpoint [get_pins $endpoint_name]
+    set inst [get_cells -of_objects $endpoint]
+    set name [get_full_name $inst]
+    set slack [get_property $endpoint slack_max]
+    if {$slack >= $eco_setup_target} continue
+    if {[lindex [split $endpoint_name /] end] ni {D SCD}} {
+        puts $eco_log [format "skew: %s left, not a register data input (%.3f)" $endpoint_name $slack]
+        continue
+    }
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin eq ""} {
+        puts $eco_log [format "skew: %s left, no CLK pin (%.3f)" $endpoint_name $slack]
+        continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set launch 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set value [get_property $pin slack_max]
+        if {$value ne "" && $value < $launch} {
+            set launch $value
+        }
+    }
+    set hold 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_full_name $pin] eq [get_full_name $clock_pin]} continue
+        set value [get_property $pin slack_min]
+        if {$value ne "" && $value < $hold} {
+            set hold $value
+        }
+    }
+    set wanted [expr {int(ceil(($eco_setup_target - $slack) / $skew_nominal))}]
+    set by_tree [expr {int(floor(($clock_latest - $arrival) / $skew_nominal))}]
+    set by_launch [expr {int(floor(($launch - $setup_margin) / $skew_nominal))}]
+    set by_hold [expr {int(floor(($hold - $hold_margin) / $skew_nominal))}]
+    set count [tcl::mathfunc::min $wanted $by_tree $by_launch $by_hold $skew_limit]
+    if {$count < 1} {
+        puts $eco_log [format "skew: %s left (%.3f; clock %.3f of %.3f, launch %.3f, hold %.3f)" \
+            $endpoint_name $slack $arrival $clock_latest $launch $hold]
+        continue
+    }
+    set location [pin_location $clock_pin]
+    for {set n 0} {$n < $count} {incr n} {
+        set net [get_nets -of_objects $clock_pin]
+        insert_buffer -net $net -load_pins $clock_pin -buffer_cell $clock_delay_buffer -location $location \
+            -buffer_name eco_skew_$eco_count -net_name eco_skew_net_$eco_count
+        incr eco_count
+    }
+    incr skew_buffers $count
+    puts $eco_log [format "skew: %d ahead of %s (%.3f to %.3f; clock %.3f of %.3f, launch %.3f, hold %.3f)" \
+        $count [get_full_name $clock_pin] $slack [get_property $endpoint slack_max] $arrival $clock_latest $launch $hold]
+}
+puts "$eco_to: $skew_buffers useful-skew buffers ahead of register clock pins"
 repair_hold last
 repair_electrical last
 foreach line $hold_skipped {
