@@ -26,10 +26,6 @@ if {![info exists eco_from]} {
     set eco_shift_list eco_shift
     set eco_split_registers 1
 }
-# the hold margin at SRAM inputs; the last pass widens it
-if {![info exists sram_hold_margin]} {
-    set sram_hold_margin $hold_margin
-}
 read_db [stage_file $eco_from]
 define_corners slow fast
 foreach lib $slow_libs {
@@ -186,19 +182,15 @@ set hold_fast {0.15 0.25 0.35}
 set hold_slow {0.45 0.75 1.05}
 set hold_skipped {}
 proc insert_hold_cell {name slack tag} {
-    global hold_cells hold_fast hold_slow hold_skipped hold_margin sram_hold_margin setup_margin eco_log eco_count
+    global hold_cells hold_fast hold_slow hold_skipped hold_margin setup_margin eco_log eco_count
     set pin [get_pins -quiet $name]
     set port [lindex [split $name /] end]
     set macro [expr {$pin ne "" && [string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]}]
-    set margin [expr {$macro ? $sram_hold_margin : $hold_margin}]
-    if {$slack >= $margin} {
-        return 0
-    }
     if {$pin eq "" || !($port in {D SCD} || ($macro && ![string match *CLK* $port]))} {
         lappend hold_skipped "$name not a register or SRAM data input"
         return 0
     }
-    set deficit [expr {$margin - $slack}]
+    set deficit [expr {$hold_margin - $slack}]
     set setup_slack [get_property $pin slack_max]
     set choice -1
     for {set i 0} {$i < [llength $hold_cells]} {incr i} {
@@ -238,11 +230,11 @@ if {$eco_shift_list ne ""} {
 # The func rounds run once here and once after the setup moves, whose larger
 # registers launch earlier.
 proc repair_hold {pass} {
-    global hold_margin sram_hold_margin
+    global hold_margin
     for {set round 0} {$round < 4} {incr round} {
         # Path ends go stale once the netlist changes: read them all first.
         set failing {}
-        foreach path [find_timing_paths -path_delay min -slack_max [expr {max($hold_margin, $sram_hold_margin)}] \
+        foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
                 -group_path_count 2000 -endpoint_path_count 1] {
             lappend failing [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
         }
