@@ -36,7 +36,10 @@ at both corners, the clock ECO's threshold from the measured corner ratio),
 run by hand from the same routed database, close setup and hold in every
 mode and corner, with electrical and antenna passing, and leave clock-pin
 slew at 158.68 ps at 4 bank 5 data registers (signoff-13, slack,
-electrical, clocks and antenna only; no GDS, DRC or LVS on that database).
+electrical, clocks and antenna only). signoff-15 and signoff-16 ran every
+other check that reads that final database (power, IR, gatesim, equiv,
+grid, sdc and the rest) and pass all but the routing tool item; its DRC
+and LVS have not run.
 Our own checks miss clock skew and insertion at the slow corner, both power
 ratios, BIST power and utilization.
 
