@@ -38,8 +38,8 @@ mode and corner, with electrical and antenna passing, and leave clock-pin
 slew at 158.68 ps at 4 bank 5 data registers (signoff-13, slack,
 electrical, clocks and antenna only). signoff-15 and signoff-16 ran every
 other check that reads that final database (power, IR, gatesim, equiv,
-grid, sdc and the rest) and pass all but the routing tool item; its DRC
-and LVS have not run.
+grid, sdc and the rest) and pass all but the routing tool item, and LVS
+passes on its GDS (signoff-17); DRC has not run on it.
 Our own checks miss clock skew and insertion at the slow corner, both power
 ratios, BIST power and utilization.
 
