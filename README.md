@@ -34,11 +34,13 @@ went to `runs/signoff.csv`.
 The routed ECO stages of 7a32091 (useful skew at the last setup misses, hold
 at both corners, the clock ECO's threshold from the measured corner ratio),
 run by hand from the same routed database, close setup and hold in every
-mode and corner, with electrical and antenna passing, and leave clock-pin
+mode and corner (by thin margins: +0.002 ns and +0.011 ns), with
+electrical and antenna passing, and leave clock-pin
 slew at 158.68 ps at 4 bank 5 data registers (signoff-13, slack,
 electrical, clocks and antenna only). signoff-15 and signoff-16 ran every
 other check that reads that final database (power, IR, gatesim, equiv,
-grid, sdc and the rest) and pass all but the routing tool item, and LVS
+grid, sdc and the rest) and pass all but the routing tool item and the
+clock-pin slew, and LVS
 passes on its GDS (signoff-17); DRC has not run on it.
 Our own checks miss clock skew and insertion at the slow corner, both power
 ratios, BIST power and utilization.
