@@ -64,14 +64,19 @@ puts [format "clock_eco: core_clk, %d leaf trees, sinks from %.3f to %.3f ns bef
 # Clock pins: sign-off holds every clock pin's slew to 150 ps at the typical
 # corner. The slow corner reads about 1.27 times that (signoff-10's
 # parasitics: 195.0 against 153.3 ps at a bank row register, 225.1 against
-# 180.6 ps at a bank data register), so each clock buffer that drives a
-# register or SRAM clock pin over 0.17 ns at the slow corner, about 134 ps at
-# the typical one, goes up one drive step. A leaf buffer that is already the strongest one drives
-# sinks spread along an SRAM edge (route-4: 5 bank data registers over 420
+# 180.6 ps at a bank data register), 0.19 ns at the slow corner. The later
+# ECO stages' detailed routing can route an untouched leaf net again on a
+# longer path: for signoff-13, the eco stage took the leaf of four bank 5
+# data registers, whose pins it had not changed, from 0.161 to 0.194 ns
+# (158.68 ps at the typical corner in sign-off). So each clock buffer that drives a
+# register or SRAM clock pin over 0.15 ns at the slow corner, about 118 ps at
+# the typical one, goes up one drive step: on clean-1's routed database that
+# is 25 leaf drivers, against 15 over 0.17 ns. A leaf buffer that is
+# already the strongest one drives sinks spread along an SRAM edge (route-4: 5 bank data registers over 420
 # um from one sg13g2_buf_16), so its wire is split instead: a second buffer of
 # the same cell is placed among the half of the sinks farther from it and
 # takes them over.
-set clock_slew_slow 0.17
+set clock_slew_slow 0.15
 set clock_split_reach 150.0
 proc split_clock_leaf {inst} {
     global eco_log eco_count block cts_cluster_size arrival clock_nominal clock_split_reach
