@@ -111,7 +111,7 @@ $(eval $(call stamp,route_rc,$(call stage_db,route) flow/route_rc.tcl $(COMMON),
 $(ROUTE_SPEF) &: $(STAMPS)/route_rc.hash
 	$(call openroad_stage,route_rc)
 
-$(eval $(call stamp,clock_eco,$(call stage_db,route) $(ROUTE_SPEF) flow/clock_eco.tcl flow/eco_common.tcl flow/clock_balance.tcl $(SDC) $(COMMON),))
+$(eval $(call stamp,clock_eco,$(call stage_db,route) $(ROUTE_SPEF) flow/clock_eco.tcl flow/clock_split.tcl flow/eco_common.tcl flow/clock_balance.tcl $(SDC) $(COMMON),))
 $(call stage_db,clock_eco): $(STAMPS)/clock_eco.hash
 	$(call openroad_stage,clock_eco)
 
@@ -127,7 +127,7 @@ $(eval $(call stamp,eco_shift,$(call stage_db,clock_eco) $(CLOCK_ECO_SPEF) flow/
 $(SHIFT_HOLD): $(STAMPS)/eco_shift.hash
 	$(call openroad_stage,eco_shift)
 
-$(eval $(call stamp,eco,$(call stage_db,clock_eco) $(CLOCK_ECO_SPEF) $(SHIFT_HOLD) flow/eco.tcl flow/eco_common.tcl $(SDC) $(COMMON),))
+$(eval $(call stamp,eco,$(call stage_db,clock_eco) $(CLOCK_ECO_SPEF) $(SHIFT_HOLD) flow/eco.tcl flow/clock_split.tcl flow/eco_common.tcl $(SDC) $(COMMON),))
 $(call stage_db,eco): $(STAMPS)/eco.hash
 	$(call openroad_stage,eco)
 
@@ -137,7 +137,7 @@ $(eval $(call stamp,eco_rc,$(call stage_db,eco) flow/eco_rc.tcl flow/rc_extract.
 $(ECO_SPEF) &: $(STAMPS)/eco_rc.hash
 	$(call openroad_stage,eco_rc)
 
-$(eval $(call stamp,eco2,$(call stage_db,eco) $(ECO_SPEF) flow/eco2.tcl flow/eco.tcl flow/eco_common.tcl $(SDC) $(COMMON),))
+$(eval $(call stamp,eco2,$(call stage_db,eco) $(ECO_SPEF) flow/eco2.tcl flow/eco.tcl flow/clock_split.tcl flow/eco_common.tcl $(SDC) $(COMMON),))
 $(call stage_db,eco2): $(STAMPS)/eco2.hash
 	$(call openroad_stage,eco2)
 

@@ -25,6 +25,7 @@ if {![info exists eco_from]} {
     set eco_to eco
     set eco_shift_list eco_shift
     set eco_split_registers 1
+    set eco_clock_slew 1
 }
 read_db [stage_file $eco_from]
 define_corners slow fast
@@ -86,6 +87,16 @@ snapshot_netlist
 
 set eco_log [open $reports/eco_moves.txt w]
 set eco_count 0
+
+# The clock ECO's own routing can leave a clock pin over the slew threshold of
+# flow/clock_split.tcl: the first pass repairs those on its extraction, ahead
+# of the timing moves, which then time the moved sinks behind the new buffer
+# (on pin loads only, the second pass on the extraction).
+if {$eco_clock_slew} {
+    source flow/clock_split.tcl
+    set arrival [dict create]
+    repair_clock_slew $eco_to
+}
 
 # Pins that break a Liberty slew or capacitance limit at the slow corner, read
 # from the violator report; the output pads' board load is judged under the
