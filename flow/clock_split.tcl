@@ -25,8 +25,14 @@ set clock_split_reach 150.0
 # of their box, um): a bank 5 leaf's four data registers along an SRAM edge,
 # 400 um from their buffer, spread over 319 um
 set clock_split_span 375.0
+# the new buffers' and nets' names, which each stage gives its own prefix,
+# since its move count starts again at zero
+if {![info exists clock_split_name]} {
+    set clock_split_name eco_clock_split
+}
 proc split_clock_leaf {inst} {
-    global eco_log eco_count block cts_cluster_size arrival clock_nominal clock_split_reach clock_split_span
+    global eco_log eco_count block cts_cluster_size arrival clock_nominal clock_split_reach clock_split_span \
+        clock_split_name
     set name [get_full_name $inst]
     set master [get_property $inst ref_name]
     set output_net [get_nets -of_objects [get_pins $name/X]]
@@ -126,9 +132,9 @@ proc split_clock_leaf {inst} {
     # eight lane 3 sinks 0.21 ns later), so its split goes behind it too.
     set behind [expr {$all_far || $parent_loads >= $cts_cluster_size || $parent_distance > $clock_split_reach}]
     set feed [expr {$behind ? [[sta::sta_to_db_pin [get_pins $name/X]] getNet] : $input_net}]
-    set clone eco_clock_split_$eco_count
+    set clone ${clock_split_name}_$eco_count
     set db_inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $clone]
-    set db_net [odb::dbNet_create $block eco_clock_split_net_$eco_count]
+    set db_net [odb::dbNet_create $block ${clock_split_name}_net_$eco_count]
     $db_net setSigType CLOCK
     [$db_inst findITerm A] connect $feed
     [$db_inst findITerm X] connect $db_net

@@ -93,6 +93,7 @@ set eco_count 0
 # of the timing moves, which then time the moved sinks behind the new buffer
 # (on pin loads only, the second pass on the extraction).
 if {$eco_clock_slew} {
+    set clock_split_name eco_pass_clock_split
     source flow/clock_split.tcl
     set arrival [dict create]
     repair_clock_slew $eco_to
