@@ -97,6 +97,71 @@ if {$eco_clock_slew} {
     source flow/clock_split.tcl
     set arrival [dict create]
     repair_clock_slew $eco_to
+
+    # Balance on the clock ECO's extraction: the clock ECO balances by a
+    # nominal count (0.13 ns a buffer) from the routed tree's arrivals, and
+    # its own slew repairs speed the late leaves up, so the routed tree
+    # spreads wider than its count (clean-2: 3.052 to 3.718 ns by the count,
+    # 2.949 to 3.570 ns extracted). Each core_clk sink earlier than the
+    # window below the latest sink gets delay buffers ahead of it, shared by
+    # the early sinks of one driver and read again after each buffer, while
+    # the group's latest sink stays a buffer's upper delay below the latest.
+    # Arrivals here carry the 5% late derate: a window of 0.56 ns is 0.53 ns
+    # without it, against the 0.6 ns skew limit.
+    set balance_window 0.56
+    set balance_upper 0.20
+    set arrivals [dict create]
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        # register and SRAM clock pins, as the clock report counts them
+        # of the core_clk tree alone: the ADC and host domains' registers
+        # also see core_clk through the scan clock muxes
+        if {[lindex [split [get_full_name $pin] /] end] ni {CLK A_CLK B_CLK}} continue
+        set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+        if {$clocks ne "core_clk"} continue
+        set time [get_property $pin arrival_max_rise]
+        if {$time ne ""} {
+            dict set arrivals [get_full_name $pin] $time
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    puts [format "$eco_to: core_clk sinks %d, from %.3f to %.3f ns before the balance" \
+        [dict size $arrivals] $earliest $latest]
+    set groups [dict create]
+    dict for {name time} $arrivals {
+        if {$time >= $latest - $balance_window} continue
+        set driver [net_driver [get_pins $name]]
+        if {$driver eq ""} continue
+        dict lappend groups [get_full_name $driver] $name
+    }
+    set balance_buffers 0
+    dict for {driver names} $groups {
+        for {set n 0} {$n < 4} {incr n} {
+            set times [lmap name $names {get_property [get_pins $name] arrival_max_rise}]
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            if {$low >= $latest - $balance_window || $high + $balance_upper > $latest} break
+            set xs {}
+            set ys {}
+            foreach name $names {
+                lassign [pin_location [get_pins $name]] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+            set net [get_nets -of_objects [get_pins [lindex $names 0]]]
+            insert_buffer -net $net -load_pins [get_pins $names] -buffer_cell $clock_delay_buffer \
+                -location $location -buffer_name eco_balance_$eco_count -net_name eco_balance_net_$eco_count
+            puts $eco_log [format "clock balance: %s ahead of %d sinks of %s (%.3f to %.3f ns)" \
+                $clock_delay_buffer [llength $names] $driver $low $high]
+            incr eco_count
+            incr balance_buffers
+        }
+    }
+    set times [lmap name [dict keys $arrivals] {get_property [get_pins $name] arrival_max_rise}]
+    puts [format "$eco_to: %d balance buffers; core_clk sinks from %.3f to %.3f ns after it" \
+        $balance_buffers [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
 # Pins that break a Liberty slew or capacitance limit at the slow corner, read
