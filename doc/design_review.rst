@@ -104,7 +104,9 @@ bist, review).
      - March C- on all nine SRAMs at once at 115.2 MHz draws over ten times
        the full-load SRAM power on a grid checked only at full load.
      - medium
-     - BIST tests one SRAM at a time, about 46,000 cycles.
+     - BIST tests one SRAM at a time, accessed in every other cycle, about
+       92,000 cycles. At one access a cycle a bank's test took 101% to 107%
+       of full-load power on clean-3's final netlist.
      - bist on the final netlist, with its power held below full load
 
 A second review of the revised plan worked five more cases through it.

@@ -164,7 +164,7 @@ To test the nine SRAMs:
 1. Hold ``core_rst_n`` low and set ``bist_mode`` to 1.
 2. Release ``core_rst_n``. BIST starts at once and runs March C- on one SRAM
    at a time (the eight banks, then the FIFO through each port).
-3. Wait at least 46,080 core cycles, 400 us at 115.2 MHz, until
+3. Wait at least 92,160 core cycles, 800 us at 115.2 MHz, until
    ``bist_done`` is high.
 4. Read ``bist_fail``. It is 0 if every SRAM passed and stays high once a
    mismatch has been seen.
@@ -172,8 +172,8 @@ To test the nine SRAMs:
    above.
 
 BIST uses only ``core_clk``. The ADC and host domains are not used and can
-be held in reset during the test. Its SRAM power stays near the full-load
-level because only one SRAM runs at a time.
+be held in reset during the test. Its power stays below the full-load
+level because only one SRAM runs at a time, accessed in every other cycle.
 
 
 Known limitations

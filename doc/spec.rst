@@ -1175,9 +1175,10 @@ Memory BIST starts after a core reset while ``bist_mode`` is 1. It runs
 March C- on one SRAM at a time: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
 down(r1,w0), up(r0), with all-zero and all-one backgrounds. Banks 0 to 7 go
 first through the bank array's BIST ports, then the FIFO through port A and
-then through port B. March C- takes ten operations per address, so the
-sequence is 8 x 512 x 10 + 2 x 256 x 10 = 46,080 cycles, about 400 us at
-115.2 MHz. All BIST clocks are the core clock, so the host clock is not
+then through port B. Each SRAM is accessed in every other core cycle, with
+a cycle without access between two operations. March C- takes ten operations
+per address, so the sequence is 2 x (8 x 512 x 10 + 2 x 256 x 10) = 92,160
+cycles and a few between SRAMs, about 800 us at 115.2 MHz. All BIST clocks are the core clock, so the host clock is not
 needed. A collar beside each SRAM registers the comparison of the word read
 with the expected word, for the FIFO from its output in the cycle after the
 read and for a bank from its capture register a cycle later, so the 6.5 ns
@@ -1187,7 +1188,11 @@ active only while ``bist_mode`` is 1, because an enabled SRAM takes its BIST
 port in place of its functional one.
 
 We test one SRAM at a time because all nine together would draw more than
-ten times the full-load SRAM power, which the grid is not designed for.
+ten times the full-load SRAM power, which the grid is not designed for. A
+bank accessed in every cycle still takes about 8.9 mW, which with the
+standard cells is more than the full-load core power (101% to 107% of it in
+the power run on clean-3's final netlist), so BIST leaves every other cycle
+without access and halves that.
 
 
 Known limitations

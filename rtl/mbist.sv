@@ -2,9 +2,10 @@
 //
 // After a core reset with bist_mode high the controller runs March C- on
 // banks 0 to 7, then on the FIFO through port A and then through port B.
-// Every read is checked by the collar beside the SRAM, the FIFO's on DOUT in
-// the next cycle and a bank's on its capture register a cycle later, and any
-// mismatch sets the sticky fail flag.
+// It accesses the SRAM under test in every other cycle, which halves its
+// power against back-to-back accesses. Every read is checked by the collar
+// beside the SRAM, the FIFO's on DOUT in the next cycle and a bank's on its
+// capture register a cycle later, and any mismatch sets the sticky fail flag.
 module mbist (
     input  logic        clk,
     input  logic        rst_n,
@@ -42,6 +43,7 @@ module mbist (
     logic [8:0] address;
     logic       second_op;
     logic [1:0] gap_count;
+    logic       rest_cycle;
     logic       read_q;
     logic       read_q2;
     logic       expect_q;
@@ -56,7 +58,7 @@ module mbist (
     logic       at_end;
     logic       op_last;
 
-    assign testing         = (gap_count == 2'd0) & (target != FLUSH);
+    assign testing         = (gap_count == 2'd0) & (target != FLUSH) & ~rest_cycle;
     assign two_ops         = (element != 3'd0) && (element != LAST_ELEMENT);
     assign descending      = (element == 3'd3) || (element == 3'd4);
     assign next_descending = (element == 3'd2) || (element == 3'd3);
@@ -66,6 +68,15 @@ module mbist (
     assign op_last         = ~two_ops | second_op;
 
     assign en_mbist = bist_mode & ~bist_done;
+
+    // One access in two cycles
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rest_cycle <= 1'b1;
+        end else begin
+            rest_cycle <= ~rest_cycle;
+        end
+    end
 
     // Address and element stepping
     // Between two SRAMs the enable stays on the old one for two idle cycles,

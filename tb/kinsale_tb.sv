@@ -14,7 +14,7 @@ module kinsale_tb;
     localparam int STEP_DEADLINE = 8192;
     localparam int DETECTION_FROM = 4608;
     localparam int LINK_SLACK = 64;
-    localparam int BIST_CYCLES = 46080;
+    localparam int BIST_CYCLES = 92160;
 
     localparam logic [7:0] WRITE = 8'h57;
     localparam logic [7:0] READ = 8'h52;
@@ -1193,7 +1193,7 @@ module kinsale_tb;
             @(negedge core_clk);
             if (bist_fail) fail("bist_fail rose during BIST");
             if (host_out_valid) fail("host output during BIST");
-            if (($realtime - start) / core_period > 51000) fail("bist_done did not rise within 51,000 cycles");
+            if (($realtime - start) / core_period > 101000) fail("bist_done did not rise within 101,000 cycles");
         end
         cycles = longint'(($realtime - start) / core_period);
         note($sformatf("bist_done after %0d core cycles", cycles));

@@ -113,8 +113,8 @@ module bist_tb;
         end
     end
 
-    // 8 x 512 x 10 + 2 x 256 x 10 cycles of March C- and a few between SRAMs
-    longint limit = 60000;
+    // 2 x (8 x 512 x 10 + 2 x 256 x 10) cycles of March C- at one access in two, and a few between SRAMs
+    longint limit = 120000;
 
     initial begin
         void'($value$plusargs("limit_cycles=%d", limit));

@@ -222,11 +222,13 @@ module mbist_tb;
         end
     end
 
-    // Access counts per SRAM, and one SRAM at a time
+    // Access counts per SRAM, one SRAM at a time, a rest cycle after each access
     int accesses [10];
     int reads [10];
     int cycles = 0;
     int fail_cycle = -1;
+    logic men_before = 1'b0;
+    int back_to_back = 0;
 
     always @(posedge clk_core) begin
         if (rst_core_n && !bist_done) begin
@@ -235,6 +237,14 @@ module mbist_tb;
         if (bist_fail && fail_cycle < 0) begin
             fail_cycle = cycles;
         end
+        if (rst_core_n && bist_men && men_before) begin
+            if (back_to_back < 10) begin
+                $display("ERROR: %t SRAM accessed in two cycles in a row", $realtime);
+            end
+            back_to_back++;
+            errors++;
+        end
+        men_before = rst_core_n && bist_men;
         if (rst_core_n && bist_men) begin
             if ($countones({bank_bist_en, fifo_bist_en_a, fifo_bist_en_b}) != 1) begin
                 $display("ERROR: %t BIST enables %b %b %b", $realtime, bank_bist_en, fifo_bist_en_a, fifo_bist_en_b);
@@ -285,6 +295,9 @@ module mbist_tb;
             $display("ERROR: BIST clock still enabled after done");
             errors++;
         end
+        if (back_to_back > 10) begin
+            $display("%0d back-to-back accesses in all, the first 10 shown", back_to_back);
+        end
         $display("fault %s: bist_done after %0d cycles, bist_fail %b (first at cycle %0d)", fault, cycles, bist_fail, fail_cycle);
         if (errors == 0) begin
             $display("PASS mbist_tb fault=%s", fault);
@@ -295,7 +308,7 @@ module mbist_tb;
     end
 
     initial begin
-        #1_000_000;
+        #1_500_000;
         $display("FAIL mbist_tb: watchdog");
         $finish;
     end
