@@ -25,6 +25,8 @@ set clock_split_reach 150.0
 # of their box, um): a bank 5 leaf's four data registers along an SRAM edge,
 # 400 um from their buffer, spread over 319 um
 set clock_split_span 375.0
+# the longest wire that a moved buffer's parent may drive to it (um)
+set clock_move_reach 450.0
 # the new buffers' and nets' names, which each stage gives its own prefix,
 # since its move count starts again at zero
 if {![info exists clock_split_name]} {
@@ -32,7 +34,7 @@ if {![info exists clock_split_name]} {
 }
 proc split_clock_leaf {inst} {
     global eco_log eco_count block cts_cluster_size arrival clock_nominal clock_split_reach clock_split_span \
-        clock_split_name
+        clock_split_name clock_move_reach
     set name [get_full_name $inst]
     set master [get_property $inst ref_name]
     set output_net [get_nets -of_objects [get_pins $name/X]]
@@ -120,13 +122,51 @@ proc split_clock_leaf {inst} {
         }
     }
     set parent_distance 0.0
+    lassign [pin_location [get_pins $name/A]] ax ay
+    set px_um $ax
+    set py_um $ay
     foreach iterm [$input_net getITerms] {
         if {[$iterm isOutputSignal]} {
             lassign [$iterm getAvgXY] found px py
-            lassign [pin_location [get_pins $name/A]] ax ay
-            set parent_distance [expr {abs([ord::dbu_to_microns $px] - $ax) + abs([ord::dbu_to_microns $py] - $ay)}]
+            set px_um [ord::dbu_to_microns $px]
+            set py_um [ord::dbu_to_microns $py]
+            set parent_distance [expr {abs($px_um - $ax) + abs($py_um - $ay)}]
         }
     }
+    # A buffer whose sinks all lie far from it moves towards them itself,
+    # since a second buffer behind it would take the same wire and add a
+    # stage: on clean-3 the lane 1 sinks behind eco_clock_split_1 were the
+    # latest of the tree, 3.590 ns at the slow corner against the 3.5 ns
+    # insertion limit. Near its parent it goes among the sinks. Far from it,
+    # it goes half way from the parent to the sinks, which splits the path
+    # into two wires of equal length (clkbuf_4_9 of lane 1's tree on
+    # clean-3: 257 um from its parent, its three leaf buffers and a register
+    # 530 um further). It stays where it is when the parent's wire would get
+    # longer than clock_move_reach.
+    if {$all_far} {
+        set parent_x $px_um
+        set parent_y $py_um
+        set path [expr {abs($cx - $parent_x) + abs($cy - $parent_y)}]
+        if {$parent_distance <= $clock_split_reach} {
+            set mx $cx
+            set my $cy
+        } else {
+            set mx [expr {($cx + $parent_x) / 2.0}]
+            set my [expr {($cy + $parent_y) / 2.0}]
+        }
+        set new_parent [expr {abs($mx - $parent_x) + abs($my - $parent_y)}]
+        if {$new_parent <= $clock_move_reach} {
+            set db_inst [sta::sta_to_db_inst $inst]
+            $db_inst setLocation [ord::microns_to_dbu $mx] [ord::microns_to_dbu $my]
+            $db_inst setPlacementStatus PLACED
+            lappend ::eco_moved_cells [$db_inst getName]
+            puts $eco_log [format "clock slew: %s %s moved to %.1f %.1f, %.0f um from its parent, %.0f um from its %d sinks" \
+                $name $master $mx $my $new_parent [expr {$path - $new_parent}] [llength $sinks]]
+            incr eco_count
+            return 1
+        }
+    }
+
     # A buffer far from its parent stands on a trunk (route-5: the repeater
     # wire30752, whose second buffer on the trunk saw a 0.71 ns edge and made
     # eight lane 3 sinks 0.21 ns later), so its split goes behind it too.

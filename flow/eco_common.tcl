@@ -54,9 +54,10 @@ proc net_driver {pin} {
     return [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
 }
 
-# The new and larger cells are legalized around the others, which are locked
-# for it, so that only new and resized cells move. The nets whose pins moved
-# lose their wires and are routed again; every other net keeps its routing.
+# The new, larger and moved cells are legalized around the others, which
+# are locked for it, so that only those move. The nets whose pins moved lose
+# their wires and are routed again; every other net keeps its routing.
+set ::eco_moved_cells {}
 proc reroute_changes {stage reports moves} {
     global before masters_before min_layer max_layer clock_layers layer_adjustments
     set block [ord::get_db_block]
@@ -64,6 +65,7 @@ proc reroute_changes {stage reports moves} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {$name in $::eco_moved_cells} continue
         if {[dict exists $masters_before $name] && \
                 [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
