@@ -6,7 +6,11 @@ read_db [stage_file global_route]
 set reports $build/route
 file mkdir $reports
 
-detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -droute_end_iter 64 -verbose 1
+# The search and repair passes take a fixed seed for their net order: with
+# the default order the router stopped on clean-4's global route with
+# DRT-0206 after its third pass, five clock nets (the ADC and host clock pad
+# nets among them) left with a pin unconnected.
+detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -droute_end_iter 64 -or_seed 42 -verbose 1
 
 # Detailed routing leaves some long nets over the antenna ratio: diodes and
 # another routing pass, at most three rounds.
