@@ -101,7 +101,7 @@ $(eval $(call stamp,global_route,$(call stage_db,scan_hold) flow/global_route.tc
 $(call stage_db,global_route): $(STAMPS)/global_route.hash
 	$(call openroad_stage,global_route)
 
-$(eval $(call stamp,route,$(call stage_db,global_route) flow/route.tcl $(COMMON),))
+$(eval $(call stamp,route,$(call stage_db,global_route) flow/route.tcl flow/eco_common.tcl $(COMMON),))
 $(call stage_db,route): $(STAMPS)/route.hash
 	$(call openroad_stage,route)
 
