@@ -60,6 +60,17 @@ set earliest [tcl::mathfunc::min {*}[dict values $arrival]]
 puts [format "clock_eco: core_clk, %d leaf trees, sinks from %.3f to %.3f ns before the balance" \
     [llength $trees] $earliest $latest]
 
+# The balance delays no sink towards a latest one that is over the insertion
+# limit (3.5 ns at the slow corner, about 3.675 ns with the 5% late derate of
+# these arrivals, less a margin). clean-4's routed tree had detector
+# registers at 4.279 ns behind long pipeline-clock wires; balanced up to
+# them, every leaf moved 0.5 ns later while the bank clock gates stayed
+# where they were, and the gates' enable paths missed setup by 0.658 ns at
+# the final stage. Sinks over the ceiling are left to the slew repair and
+# stay over the limit.
+set clock_balance_ceiling 3.65
+set latest [expr {min($latest, $clock_balance_ceiling)}]
+
 
 source flow/clock_split.tcl
 repair_clock_slew clock_eco

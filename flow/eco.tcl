@@ -127,6 +127,8 @@ if {$eco_clock_slew} {
     set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
     puts [format "$eco_to: core_clk sinks %d, from %.3f to %.3f ns before the balance" \
         [dict size $arrivals] $earliest $latest]
+    # no higher than the clock ECO's ceiling (flow/clock_eco.tcl)
+    set latest [expr {min($latest, 3.65)}]
     set groups [dict create]
     dict for {name time} $arrivals {
         if {$time >= $latest - $balance_window} continue
@@ -446,7 +448,8 @@ for {set round 0} {$round < 6} {incr round} {
 # ahead of its clock pin, as many as its deficit asks for and as the
 # following bounds leave:
 #  - its clock arrives no later than the latest core_clk sink, so that the
-#    tree's spread, and with it the skew, does not grow;
+#    tree's spread, and with it the skew, does not grow, nor later than the
+#    clock ECO's ceiling;
 #  - every path that it launches keeps the setup margin at the slow corner;
 #  - its own inputs keep the hold margin, counting each buffer at its slow
 #    delay, the larger one.
@@ -460,6 +463,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
         set clock_latest $time
     }
 }
+set clock_latest [expr {min($clock_latest, 3.65)}]
 set skew_buffers 0
 # Path ends go stale once the netlist changes: read their names first.
 set skew_endpoints {}
