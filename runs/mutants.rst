@@ -4,7 +4,9 @@ Mutants
 
 ``signoff run signoff/kinsale.toml --only lock,design,bench,coverage,mutants``
 caught 29 of 30 mutants in the main draw and 18 of 20 in control logic, after
-the bench gained one check. The first run left four survivors.
+the bench gained one check. The first run left four survivors. The run on
+the RTL of 34f0e67 (BIST access rate) drew the same mutants and left the
+same three survivors (17, 90 and 105).
 
 .. list-table::
    :header-rows: 1
