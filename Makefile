@@ -40,10 +40,10 @@ endef
 define openroad_stage
 	@mkdir -p $(BUILD)/$(1)
 	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log > /dev/null || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }
-	@grep -hE '^(floorplan|macros|scan|pdn|stitch|place|cts|scan_hold|global_route|route|route_rc|clock_eco|clock_rc|eco_shift|eco|eco_rc|eco2|final):' $(BUILD)/$(1)/$(1).log || true
+	@grep -hE '^(floorplan|macros|scan|pdn|stitch|place|cts|scan_hold|global_route|route|route_rc|clock_eco|clock_rc|eco_shift|eco|eco_rc|eco2|eco2_rc|eco3|final):' $(BUILD)/$(1)/$(1).log || true
 endef
 
-.PHONY: all synth floorplan pads macros scan pdn global_place stitch place cts scan_hold global_route route route_rc clock_eco clock_rc eco_shift eco eco_rc eco2 finish views \
+.PHONY: all synth floorplan pads macros scan pdn global_place stitch place cts scan_hold global_route route route_rc clock_eco clock_rc eco_shift eco eco_rc eco2 eco2_rc eco3 finish views \
         cell-count check-floorplan ci-checks ci-flow early signoff clean FORCE
 
 all: place
@@ -141,8 +141,18 @@ $(eval $(call stamp,eco2,$(call stage_db,eco) $(ECO_SPEF) flow/eco2.tcl flow/eco
 $(call stage_db,eco2): $(STAMPS)/eco2.hash
 	$(call openroad_stage,eco2)
 
+ECO2_SPEF := $(BUILD)/eco2_rc/$(DESIGN).slow.spef $(BUILD)/eco2_rc/$(DESIGN).fast.spef
+
+$(eval $(call stamp,eco2_rc,$(call stage_db,eco2) flow/eco2_rc.tcl flow/rc_extract.tcl $(COMMON),))
+$(ECO2_SPEF) &: $(STAMPS)/eco2_rc.hash
+	$(call openroad_stage,eco2_rc)
+
+$(eval $(call stamp,eco3,$(call stage_db,eco2) $(ECO2_SPEF) flow/eco3.tcl flow/eco.tcl flow/clock_split.tcl flow/eco_common.tcl $(SDC) $(COMMON),))
+$(call stage_db,eco3): $(STAMPS)/eco3.hash
+	$(call openroad_stage,eco3)
+
 # The final stage writes build/kinsale/final/, where the sign-off configuration reads it.
-$(eval $(call stamp,finish,$(call stage_db,eco2) flow/finish.tcl $(SDC) $(COMMON),))
+$(eval $(call stamp,finish,$(call stage_db,eco3) flow/finish.tcl $(SDC) $(COMMON),))
 $(call stage_db,final): $(STAMPS)/finish.hash
 	$(call openroad_stage,finish)
 
@@ -178,6 +188,8 @@ eco_shift: $(SHIFT_HOLD)
 eco: $(call stage_db,eco)
 eco_rc: $(ECO_SPEF)
 eco2: $(call stage_db,eco2)
+eco2_rc: $(ECO2_SPEF)
+eco3: $(call stage_db,eco3)
 finish: $(call stage_db,final) doc/layout_routed.png
 views: $(BUILD)/views/$(DESIGN).gds
 
