@@ -14,34 +14,25 @@ pads, from SystemVerilog by our own Yosys and OpenROAD Tcl flow under make.
 ![Routed chip](doc/layout_routed.png)
 
 The picture is the routed chip of clean-4b (made by
-`scripts/layout_picture.tcl` on its final database; clean-4c differs from
-it by six cells): banks 0 to 3 in the west column and 4 to 7 in the east,
-facing in pairs across their channels, the message FIFO at the north of the
-spine. The placed design is in `doc/layout_placed.png`.
+`scripts/layout_picture.tcl` on its final database; clean-4c and clean-5
+differ from it by six cells): banks 0 to 3 in the west column and 4 to 7 in
+the east, facing in pairs across their channels, the message FIFO at the
+north of the spine. The placed design is in `doc/layout_placed.png`.
 
-**Status: not signed off.** The RTL changed after the freeze (34f0e67,
-BIST accesses every other cycle, for the BIST power report), so the chip
-was built again from an empty build folder: clean-4, `make signoff
-THREADS=12` at df671a9 (synthesis to global route at 5ab7f91, whose inputs
-to those stages are the same). Its full sign-off run, signoff-23, ends in
-SIGNOFF FAIL on slack (setup -0.658 ns at a bank clock gate's enable,
-scan-shift hold -0.042 ns) and clocks (clock-pin slew 236.73 ps), with the
-routing tool item open; DRC, LVS, equiv, gatesim, IR, power, bench,
-coverage, mutants and the other 26 checks pass. The routed clock tree of
-this placement reached 4.28 ns at the slow corner in a detector branch, and
-the clock ECO balanced every leaf up to it, which cost the clock-gate
-enable paths 0.5 ns. The current flow holds that balance to the insertion
-limit (3a026fa) and adds a third timing pass on the second pass's
-extraction (a704375). Made on clean-4's routed stages, its final database
-(clean-4c) passes setup (+0.005 ns) and hold (+0.026 ns) in every mode and
-corner in signoff-25, which ran the slack and clock checks only; clock-pin
-slew stays open at two pins (198.65 ps). No views and no full sign-off run
-of clean-4c were made, so its DRC, LVS and the other checks rest on
-clean-4's, whose layout differs from it in the ECO stages only.
+**Status: not signed off.** clean-5 is `make signoff THREADS=8` at
+d12e1f9, the current flow, from an empty build folder; every stage
+repeated the figures of the earlier runs of the same flow (clean-4 through
+routing, clean-4b and clean-4c after it). Its final database passes setup
+(+0.005 ns) and hold (+0.026 ns) in every mode and corner (signoff-26).
+Its full sign-off run, signoff-27, was still running when this was written. Clock-pin slew stays open at two detector
+register clock pins (198.65 ps against 150 ps), behind long upper wires of
+the detector pipeline-clock tree that the clock ECO's leaf repair does not
+reach; a repair of those wires was tried (clean-5d) and is not in the flow.
 
-Our own checks pass BIST power now (72.4% to 78.9% of full load for the
-banks) and miss the clock insertion delay and skew, both power ratios and
-utilization (figures below). clean-3 (8e3358a, the RTL before 34f0e67) was
+Our own checks on clean-5's final database pass scan flush, four-state
+reset, BIST on the final netlist and the signal layers, and miss the clock
+insertion delay and skew and utilization; the power checks below are
+clean-4's, whose netlist differs from clean-5's in the ECO stages only. clean-3 (8e3358a, the RTL before 34f0e67) was
 the closest to sign-off: SIGNOFF OPEN on the routing tool item alone
 (signoff-22), with skew passing and insertion at 3.590 ns.
 
@@ -53,34 +44,36 @@ power on clean-3).
 ## Targets
 
 Figures come from the run named beside them (runs are listed in
-`runs/README.rst`). clean-4 is `make signoff` from an empty build folder at
-df671a9 and signoff-23 its full sign-off run; clean-4c is make with the
-current flow (a704375) on clean-4's routed stages, and signoff-25 its
-slack and clock checks. Our own checks ran on clean-4's final database,
-the clock and utilization checks on clean-4c's too. The bench, coverage
-and mutant figures are from signoff-23 and from the current commit in CI.
+`runs/README.rst`). clean-5 is `make signoff THREADS=8` from an empty build
+folder at d12e1f9, whose flow files are those of this commit, and
+signoff-26 its slack and clock checks; clean-4 is `make signoff` from an
+empty build folder at df671a9 (the RTL of this commit, an earlier flow)
+and signoff-23 its full sign-off run. clean-4c, made with the current flow
+on clean-4's routed stages, has the same final database as clean-5. The
+bench, coverage and mutant figures are from signoff-23 and from the
+current commit in CI.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | 16 packets per 4,096-sample step, sustained | 16 (lowest over 5 measured steps) | signoff-23, run test=workload |
-| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | +0.005 ns in func and mbist (sorter count_q[3] to entry_power_q[6]), passes; -0.182 ns in clean-4b, -0.658 ns in clean-4 | signoff-25, signoff-24, signoff-23 |
-| timing, hold | 50 ps uncertainty, every corner and mode | passes in every mode and corner (worst +0.026 ns, fast); -0.042 ns in scan_shift (fast, ADC capture registers) in clean-4 | signoff-25, signoff-23 |
+| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | +0.005 ns in func and mbist (sorter count_q[3] to entry_power_q[6]), passes; the same in clean-4c, -0.182 ns in clean-4b, -0.658 ns in clean-4 | signoff-26, signoff-25, signoff-24, signoff-23 |
+| timing, hold | 50 ps uncertainty, every corner and mode | passes in every mode and corner (worst +0.026 ns, fast); the same in clean-4c; -0.042 ns in scan_shift (fast, ADC capture registers) in clean-4 | signoff-26, signoff-25, signoff-23 |
 | port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | from the clock pad's edge; sign-off's sdc check passes | signoff-23 |
 | electrical | Liberty slew, capacitance, fanout 8 | passes at every corner and mode | signoff-23 |
-| clock-pin slew | 150 ps at the typical corner | 198.65 ps at two detector register clock pins (fails); 236.73 ps in clean-4; 122.59 ps in clean-3 | signoff-25, signoff-23, signoff-22 |
-| clock insertion delay | at most 3.5 ns from the pad | slow 2.987 to 4.095 ns (fails), fast 1.281 to 1.897 ns, extracted (`make clock-report`); 3.037 to 3.590 ns in clean-3 | clean-4c, clean-3 |
-| clock skew | at most 0.6 ns | 1.108 ns slow, 0.616 ns fast (fails); 0.559 and 0.405 ns in clean-4, 0.553 and 0.309 ns in clean-3 | clean-4c, clean-4, clean-3 |
+| clock-pin slew | 150 ps at the typical corner | 198.65 ps at two detector register clock pins (fails), also in clean-4c; 236.73 ps in clean-4; 122.59 ps in clean-3 | signoff-26, signoff-25, signoff-23, signoff-22 |
+| clock insertion delay | at most 3.5 ns from the pad | slow 2.987 to 4.095 ns (fails), fast 1.281 to 1.897 ns, extracted (`make clock-report`); 3.037 to 3.590 ns in clean-3 | clean-5, clean-3 |
+| clock skew | at most 0.6 ns | 1.108 ns slow, 0.616 ns fast (fails); 0.559 and 0.405 ns in clean-4, 0.553 and 0.309 ns in clean-3 | clean-5, clean-4, clean-3 |
 | modes | func, scan_shift, mbist | an SDC each, all three timed by sign-off | signoff-23 |
 | die | rectangular, aspect within 1.2:1, 68 pads | 2,935.68 x 2,831.22 um, aspect 1.04, 68 pads | clean-4 |
-| core utilization | 53% | 59.5% cells and SRAMs over the core (fails), 46.0% cells outside the SRAM keep-outs (`make utilization`); 59.9% in clean-4 | clean-4c, clean-4 |
-| routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | no signal or clock wire above Metal5 (`make signal-layers`); the ports are the bond pads on TopMetal2 | clean-4 |
+| core utilization | 53% | 59.5% cells and SRAMs over the core (fails), 46.0% cells outside the SRAM keep-outs (`make utilization`); 59.9% in clean-4 | clean-5, clean-4 |
+| routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | no signal or clock wire above Metal5 (`make signal-layers`); the ports are the 68 bond pads on TopMetal2 | clean-5 |
 | core supply pads | six VDD and six VSS over all edges | 6 and 6 | clean-4 |
 | static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | `make ir-125` at 1.25 times: VDD 0.288%, VSS 0.219%, passes; sign-off's ir check passes at full load | clean-4, signoff-23 |
 | idle power | standard cells within 16% of full load | 49.7% on the final netlist, extracted (`make power-final`), fails | clean-4 |
 | quarter-load power | core with SRAMs within 40% of full load | 82.3% on the final netlist, extracted, fails | clean-4 |
 | BIST power | each BIST run below full-load power | banks 72.4% to 78.9% of full load (15.105 mW), FIFO 44.5% and 44.6% (`make power-bist`), passes; BIST passes on the final netlist (`make bist-final`) | clean-4 |
 | DRC and LVS | clean | DRC passes (863 KLayout rules and density), LVS passes; not run on clean-4c | signoff-23 |
-| cells | about 32,000 (ceiling 64,000) | 61,023 after synthesis, with `LANES` = 4 (route-2; sign-off counts 63,234 on clean-4's netlist); 82,778 after the ECO stages in clean-4, 81,644 in clean-4c | route-2, signoff-23, clean-4, clean-4c |
+| cells | about 32,000 (ceiling 64,000) | 61,023 after synthesis, with `LANES` = 4 (route-2; sign-off counts 63,234 on clean-4's netlist); 82,778 after the ECO stages in clean-4, 81,644 in clean-5 | route-2, signoff-23, clean-4, clean-5 |
 | coverage | 90% of lines and branches | lines 98.96%, branches 96.43% | CI at 34f0e67, signoff-23 |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20; survivors in `runs/mutants.rst` | CI at 34f0e67, signoff-23 |
 
@@ -94,23 +87,26 @@ Closed: the specification, interface and review documents; the reference
 model and its cases; the RTL of every unit (frozen at 5d1f206, one change
 since); the chip testbench, whose twelve runs pass; coverage and mutants;
 the constraints of the three modes, whose pad budgets sign-off accepts; the
-flow from an empty build folder through synthesis, placement, the clock
-tree, global and detailed routing with antenna repair and fillers, the
-routed ECO stages, the final database, views and GDS with seal ring and
-our own fill (clean-4); setup and hold in every mode and corner on
-clean-4c (signoff-25); in signoff-23 every check but slack, clocks and the
-routing tool item: drc, lvs, antenna, grid, ir, power, equiv, rtl, sdc,
-crossings, gatesim, electrical, structure, placement, macros and the rest;
-BIST power, IR drop at 1.25 times full load, our scan flush, four-state
-reset and BIST checks on clean-4's final netlist; the signal layers.
+flow at this commit from an empty build folder through synthesis,
+placement, the clock tree, global and detailed routing with antenna repair
+and fillers, the routed ECO stages, the final database, views and GDS with
+seal ring and our own fill (clean-5); setup and hold in every mode and
+corner on clean-5 (signoff-26); in signoff-23 (clean-4) every check but
+slack, clocks and the routing tool item: drc, lvs, antenna, grid, ir,
+power, equiv, rtl, sdc, crossings, gatesim, electrical, structure,
+placement, macros and the rest; our scan flush, four-state reset and BIST
+checks and the signal layers on clean-5's final database; BIST power and IR
+drop at 1.25 times full load on clean-4's.
 
 Open, each with its row in `signoff/pending`:
 
-- clock-pin slew at two register clock pins (198.65 ps in clean-4c);
+- clock-pin slew at two register clock pins (198.65 ps in clean-5), behind
+  two upper wires of the detector pipeline-clock tree whose routed edges
+  are 0.41 ns; a repair of such wires in the clock ECO (clean-5d) moved the
+  miss elsewhere and cost setup and hold, and is not in the flow;
 - clock insertion (4.095 ns) and skew (1.108 ns) at the slow corner: the
-  routed tree of clean-4's placement has a detector pipeline-clock branch
-  with long wires that the clock ECO cannot speed up, and that branch needs
-  work at the tree stage (`runs/README.rst`, clean-4 to clean-4c);
+  same detector branch is the latest, and it needs work at the tree stage
+  (`runs/README.rst`, clean-4 to clean-5d);
 - the routing check's top layer, a tool item: it counts the bond-pad ports
   on TopMetal2 (51 nets, unchanged on signoff 1.6d), and `make
   signal-layers` stands in for it and passes;
@@ -122,11 +118,11 @@ Open, each with its row in `signoff/pending`:
   next step overlaps can be lost; the specification lists this under its
   known limitations.
 
-Setup (+0.005 ns) and hold (+0.026 ns) pass with thin margins, and only in
-a sign-off run of the slack and clock checks; clean-4c has no views, no
-GDS and no full sign-off run. The flow from an empty build folder at the
-current commit has not been run in one piece: clean-4 ran it to df671a9,
-and the last two flow changes were made on clean-4's routed stages.
+Setup (+0.005 ns) and hold (+0.026 ns) pass with thin margins. The
+global-route stage took 103 minutes on this session's build machine
+against 44 on clean-4's, in its design repair on global-route parasitics;
+a faster form (clean-5b) did not complete its routing and is not in the
+flow.
 
 ## Using it
 
