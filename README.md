@@ -24,15 +24,20 @@ d12e1f9, the current flow, from an empty build folder; every stage
 repeated the figures of the earlier runs of the same flow (clean-4 through
 routing, clean-4b and clean-4c after it). Its final database passes setup
 (+0.005 ns) and hold (+0.026 ns) in every mode and corner (signoff-26).
-Its full sign-off run, signoff-27, was still running when this was written. Clock-pin slew stays open at two detector
+Its full sign-off run, signoff-27 (from 07:55), had passed every check but
+clocks (open, on the pending list) and the routing tool item (open) by
+08:42, LVS, IR, power, equiv, gatesim, electrical, bench, coverage and
+mutants among them; its DRC was still running when this was written, and
+DRC stands on clean-4's run (signoff-23), whose layout differs from
+clean-5's in the ECO stages only. Clock-pin slew stays open at two detector
 register clock pins (198.65 ps against 150 ps), behind long upper wires of
 the detector pipeline-clock tree that the clock ECO's leaf repair does not
 reach; a repair of those wires was tried (clean-5d) and is not in the flow.
 
 Our own checks on clean-5's final database pass scan flush, four-state
-reset, BIST on the final netlist and the signal layers, and miss the clock
-insertion delay and skew and utilization; the power checks below are
-clean-4's, whose netlist differs from clean-5's in the ECO stages only. clean-3 (8e3358a, the RTL before 34f0e67) was
+reset, BIST on the final netlist, BIST power, IR drop at 1.25 times full
+load and the signal layers, and miss the clock insertion delay and skew,
+both power ratios and utilization (figures below). clean-3 (8e3358a, the RTL before 34f0e67) was
 the closest to sign-off: SIGNOFF OPEN on the routing tool item alone
 (signoff-22), with skew passing and insertion at 3.590 ns.
 
@@ -68,11 +73,11 @@ current commit in CI.
 | core utilization | 53% | 59.5% cells and SRAMs over the core (fails), 46.0% cells outside the SRAM keep-outs (`make utilization`); 59.9% in clean-4 | clean-5, clean-4 |
 | routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | no signal or clock wire above Metal5 (`make signal-layers`); the ports are the 68 bond pads on TopMetal2 | clean-5 |
 | core supply pads | six VDD and six VSS over all edges | 6 and 6 | clean-4 |
-| static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | `make ir-125` at 1.25 times: VDD 0.288%, VSS 0.219%, passes; sign-off's ir check passes at full load | clean-4, signoff-23 |
-| idle power | standard cells within 16% of full load | 49.7% on the final netlist, extracted (`make power-final`), fails | clean-4 |
-| quarter-load power | core with SRAMs within 40% of full load | 82.3% on the final netlist, extracted, fails | clean-4 |
-| BIST power | each BIST run below full-load power | banks 72.4% to 78.9% of full load (15.105 mW), FIFO 44.5% and 44.6% (`make power-bist`), passes; BIST passes on the final netlist (`make bist-final`) | clean-4 |
-| DRC and LVS | clean | DRC passes (863 KLayout rules and density), LVS passes; not run on clean-4c | signoff-23 |
+| static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | `make ir-125` at 1.25 times (18.64 mW): VDD 0.285%, VSS 0.218%, passes; sign-off's ir check passes at full load | clean-5, signoff-27 |
+| idle power | standard cells within 16% of full load | 49.8% on the final netlist, extracted (`make power-final`), fails; 49.7% in clean-4 | clean-5, clean-4 |
+| quarter-load power | core with SRAMs within 40% of full load | 82.1% on the final netlist, extracted (full load 14.784 mW core with SRAMs), fails; 82.3% in clean-4 | clean-5, clean-4 |
+| BIST power | each BIST run below full-load power | banks 72.8% to 79.5% of full load (14.784 mW), FIFO 44.8% (`make power-bist`), passes; BIST passes on the final netlist (`make bist-final`) | clean-5 |
+| DRC and LVS | clean | LVS passes on clean-5 (signoff-27); DRC passes on clean-4 (863 KLayout rules and density, signoff-23) | signoff-27, signoff-23 |
 | cells | about 32,000 (ceiling 64,000) | 61,023 after synthesis, with `LANES` = 4 (route-2; sign-off counts 63,234 on clean-4's netlist); 82,778 after the ECO stages in clean-4, 81,644 in clean-5 | route-2, signoff-23, clean-4, clean-5 |
 | coverage | 90% of lines and branches | lines 98.96%, branches 96.43% | CI at 34f0e67, signoff-23 |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20; survivors in `runs/mutants.rst` | CI at 34f0e67, signoff-23 |
@@ -95,8 +100,8 @@ corner on clean-5 (signoff-26); in signoff-23 (clean-4) every check but
 slack, clocks and the routing tool item: drc, lvs, antenna, grid, ir,
 power, equiv, rtl, sdc, crossings, gatesim, electrical, structure,
 placement, macros and the rest; our scan flush, four-state reset and BIST
-checks and the signal layers on clean-5's final database; BIST power and IR
-drop at 1.25 times full load on clean-4's.
+checks, BIST power, IR drop at 1.25 times full load and the signal layers
+on clean-5's final database.
 
 Open, each with its row in `signoff/pending`:
 
@@ -108,9 +113,9 @@ Open, each with its row in `signoff/pending`:
   same detector branch is the latest, and it needs work at the tree stage
   (`runs/README.rst`, clean-4 to clean-5d);
 - the routing check's top layer, a tool item: it counts the bond-pad ports
-  on TopMetal2 (51 nets, unchanged on signoff 1.6d), and `make
+  on TopMetal2 (51 nets, unchanged on signoff 1.6d in signoff-27), and `make
   signal-layers` stands in for it and passes;
-- the power ratios, which still miss by far (49.7% and 82.3%;
+- the power ratios, which still miss by far (49.8% and 82.1%;
   `runs/power_estimate.rst` gives the causes by unit); they need clock
   gating at idle in the RTL;
 - utilization above the 53% that the core was sized for (59.5%);
