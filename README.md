@@ -13,9 +13,9 @@ pads, from SystemVerilog by our own Yosys and OpenROAD Tcl flow under make.
 
 ![Routed chip](doc/layout_routed.png)
 
-The picture is the routed chip of clean-4b (made by
-`scripts/layout_picture.tcl` on its final database; clean-4c and clean-5
-differ from it by six cells): banks 0 to 3 in the west column and 4 to 7 in
+The picture is the routed chip of clean-5, the build of this commit's flow
+(made by `scripts/layout_picture.tcl` on its final database and shrunk by
+make's recipe for `doc/layout_routed.png`): banks 0 to 3 in the west column and 4 to 7 in
 the east, facing in pairs across their channels, the message FIFO at the
 north of the spine. The placed design is in `doc/layout_placed.png`.
 
