@@ -24,12 +24,11 @@ d12e1f9, the current flow, from an empty build folder; every stage
 repeated the figures of the earlier runs of the same flow (clean-4 through
 routing, clean-4b and clean-4c after it). Its final database passes setup
 (+0.005 ns) and hold (+0.026 ns) in every mode and corner (signoff-26).
-Its full sign-off run, signoff-27 (from 07:55), had passed every check but
-clocks (open, on the pending list) and the routing tool item (open) by
-08:42, LVS, IR, power, equiv, gatesim, electrical, bench, coverage and
-mutants among them; its DRC was still running when this was written, and
-DRC stands on clean-4's run (signoff-23), whose layout differs from
-clean-5's in the ECO stages only. Clock-pin slew stays open at two detector
+Its full sign-off run, signoff-27 (07:55 to 09:20), ends in **SIGNOFF
+OPEN**: 27 checks pass (DRC with 863 KLayout rules and density, LVS, IR,
+power, equiv, gatesim, electrical, bench, coverage, mutants and the rest),
+and the two that fail are on the pending list: clocks and the routing tool
+item. Clock-pin slew stays open at two detector
 register clock pins (198.65 ps against 150 ps), behind long upper wires of
 the detector pipeline-clock tree that the clock ECO's leaf repair does not
 reach; a repair of those wires was tried (clean-5d) and is not in the flow.
@@ -77,7 +76,7 @@ current commit in CI.
 | idle power | standard cells within 16% of full load | 49.8% on the final netlist, extracted (`make power-final`), fails; 49.7% in clean-4 | clean-5, clean-4 |
 | quarter-load power | core with SRAMs within 40% of full load | 82.1% on the final netlist, extracted (full load 14.784 mW core with SRAMs), fails; 82.3% in clean-4 | clean-5, clean-4 |
 | BIST power | each BIST run below full-load power | banks 72.8% to 79.5% of full load (14.784 mW), FIFO 44.8% (`make power-bist`), passes; BIST passes on the final netlist (`make bist-final`) | clean-5 |
-| DRC and LVS | clean | LVS passes on clean-5 (signoff-27); DRC passes on clean-4 (863 KLayout rules and density, signoff-23) | signoff-27, signoff-23 |
+| DRC and LVS | clean | DRC passes (863 KLayout rules and density), LVS passes | signoff-27 |
 | cells | about 32,000 (ceiling 64,000) | 61,023 after synthesis, with `LANES` = 4 (route-2; sign-off counts 63,234 on clean-4's netlist); 82,778 after the ECO stages in clean-4, 81,644 in clean-5 | route-2, signoff-23, clean-4, clean-5 |
 | coverage | 90% of lines and branches | lines 98.96%, branches 96.43% | CI at 34f0e67, signoff-23 |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20; survivors in `runs/mutants.rst` | CI at 34f0e67, signoff-23 |
@@ -96,8 +95,8 @@ flow at this commit from an empty build folder through synthesis,
 placement, the clock tree, global and detailed routing with antenna repair
 and fillers, the routed ECO stages, the final database, views and GDS with
 seal ring and our own fill (clean-5); setup and hold in every mode and
-corner on clean-5 (signoff-26); in signoff-23 (clean-4) every check but
-slack, clocks and the routing tool item: drc, lvs, antenna, grid, ir,
+corner on clean-5 (signoff-26); in signoff-27 (clean-5) every check but
+clocks and the routing tool item: slack, drc, lvs, antenna, grid, ir,
 power, equiv, rtl, sdc, crossings, gatesim, electrical, structure,
 placement, macros and the rest; our scan flush, four-state reset and BIST
 checks, BIST power, IR drop at 1.25 times full load and the signal layers
