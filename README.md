@@ -32,6 +32,13 @@ item. Clock-pin slew stays open at two detector
 register clock pins (198.65 ps against 150 ps), behind long upper wires of
 the detector pipeline-clock tree that the clock ECO's leaf repair does not
 reach; a repair of those wires was tried (clean-5d) and is not in the flow.
+The cause is now known: those wires join tree buffers on either side of the
+west bank column, which no clock wire can cross upright, and were routed
+round it through the spine. A trial with a tap at each column band's mouth
+before the tree builder (taps-1) cut the clock pins over 0.15 ns at global
+route from 135 to 11 and the routed skew to 0.572 ns, but its route stage
+left the FIFO write clock gate open and it missed setup by 0.043 ns, so it
+is not in the flow (`runs/README.rst`).
 
 Our own checks on clean-5's final database pass scan flush, four-state
 reset, BIST on the final netlist, BIST power, IR drop at 1.25 times full
@@ -106,14 +113,17 @@ Open, each with its row in `signoff/pending`:
 
 - clock-pin slew at two register clock pins (198.65 ps in clean-5), behind
   two upper wires of the detector pipeline-clock tree whose routed edges
-  are 0.41 ns; a repair of such wires in the clock ECO (clean-5d) moved the
-  miss elsewhere and cost setup and hold, and is not in the flow;
+  are 0.41 ns, routed round the west bank column; a repair of such wires in
+  the clock ECO (clean-5d) moved the miss elsewhere and cost setup and hold,
+  and taps at the column mouths (taps-1) fixed the detours but their run's
+  route stage left an open at the FIFO write clock gate after DRT-0206
+  stops in its antenna rounds: neither is in the flow;
 - clock insertion (4.095 ns) and skew (1.108 ns) at the slow corner: the
-  same detector branch is the latest, and it needs work at the tree stage
-  (`runs/README.rst`, clean-4 to clean-5d);
+  same detector branch is the latest (taps-1: 3.808 ns, skew 0.572 ns;
+  `runs/README.rst`, clean-4 to taps-1);
 - the routing check's top layer, a tool item: it counts the bond-pad ports
-  on TopMetal2 (51 nets, unchanged on signoff 1.6d in signoff-27), and `make
-  signal-layers` stands in for it and passes;
+  on TopMetal2 (51 nets, unchanged on signoff 1.6d in signoff-27 and
+  signoff-29), and `make signal-layers` stands in for it and passes;
 - the power ratios, which still miss by far (49.8% and 82.1%;
   `runs/power_estimate.rst` gives the causes by unit); they need clock
   gating at idle in the RTL;
