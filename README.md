@@ -36,9 +36,10 @@ The cause is now known: those wires join tree buffers on either side of the
 west bank column, which no clock wire can cross upright, and were routed
 round it through the spine. A trial with a tap at each column band's mouth
 before the tree builder (taps-1) cut the clock pins over 0.15 ns at global
-route from 135 to 11 and the routed skew to 0.572 ns, but its route stage
-left the FIFO write clock gate open and it missed setup by 0.043 ns, so it
-is not in the flow (`runs/README.rst`).
+route from 135 to 11 and the routed skew to 0.572 ns, and its clock pins
+all passed sign-off's slew limit (signoff-30); but its route stage left the
+three nets of the FIFO write clock gate open and it missed setup by 0.043
+ns, so it is not in the flow (`runs/README.rst`).
 
 Our own checks on clean-5's final database pass scan flush, four-state
 reset, BIST on the final netlist, BIST power, IR drop at 1.25 times full
