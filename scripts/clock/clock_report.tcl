@@ -146,7 +146,27 @@ if {$spef ne ""} {
     }
 }
 
-# arrival of the rising clock edge at every sink
+# The insertion delay counts from the edge at the pad. The constraints drive
+# the clock port through a board driver (set_driving_cell), whose delay into
+# the pad's input capacitance lies ahead of the pad and is no part of the
+# tree, so each sink's arrival is taken less the arrival at the pad cell's
+# pad pin.
+set pad_pins {}
+foreach pin [get_pins -quiet -of_objects $root -filter "direction!=output && is_hierarchical==0"] {
+    if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend pad_pins $pin
+    }
+}
+if {[llength $pad_pins] != 1} {
+    fail "[llength $pad_pins] pad cell pins on the $clock_name port net, one expected"
+}
+set pad_pin [lindex $pad_pins 0]
+set pad_edge [get_property $pad_pin arrival_max_rise]
+if {![string is double -strict $pad_edge] || $pad_edge < 0.0 || $pad_edge > 1e6} {
+    fail "no arrival of $clock_name at [get_full_name $pad_pin] ($pad_edge)"
+}
+
+# arrival of the rising clock edge at every sink, from the pad
 set arrivals {}
 foreach pin $sinks {
     set name [get_full_name $pin]
@@ -154,7 +174,7 @@ foreach pin $sinks {
     if {![string is double -strict $value] || $value < 0.0 || $value > 1e6} {
         fail "no arrival of $clock_name at $name ($value)"
     }
-    lappend arrivals [list $name $value]
+    lappend arrivals [list $name [expr {$value - $pad_edge}]]
 }
 set arrivals [lsort -real -index 1 $arrivals]
 set earliest [lindex $arrivals 0 1]
@@ -171,7 +191,10 @@ line "database $db"
 line "parasitics $parasitics"
 line "sinks [llength $arrivals] ([expr {[llength $arrivals] - $sram_sinks}] register clock pins, $sram_sinks SRAM clock pins), tree pins [llength $tree_pins], tree nets [dict size $tree_nets]"
 line ""
+line [format "edge at the pad pin %s %.3f ns after the clock's ideal edge (the board driver of the constraints)" \
+    [get_full_name $pad_pin] $pad_edge]
 line [format "insertion delay from the %s pad, ns: min %.3f mean %.3f max %.3f" $clock_name $earliest $mean $latest]
+line [format "from the ideal edge, ns: min %.3f max %.3f" [expr {$earliest + $pad_edge}] [expr {$latest + $pad_edge}]]
 line [format "skew (max minus min over the sinks), ns: %.3f" $skew]
 line ""
 
