@@ -1030,6 +1030,19 @@ within the clock's latest. A tree buffer that drives more than eight others
 gets one more level, split by location, to stay within the kit's fanout
 limit of 8.
 
+A clock ECO on the routed database then corrects the tree on its extracted
+routes. The tree builder gives the pad's output net a single tree for the
+cluster and the ungated registers across the die, so the cluster's gates,
+all within 130 um of the pad, came four buffer levels behind it (about 0.6
+ns at the slow corner). The ECO drives the cluster's gate and mux pins in
+groups of at most eight from a buffer beside each group on the pad's output
+net, and removes the tree buffers left without loads. The enable paths of
+the gates lose nothing by it, since the registers that launch the enables
+move earlier with them. A local tree whose chain of delay buffers makes it
+later than the latest that any tree could be without its chain then loses
+buffers from that chain, the ungated registers' tree among them, and the
+early trees are delayed up to a window of 0.45 ns below the latest.
+
 The spine pipes of ``bank_array``, which carry a read's grant, parity and
 blanking to its spine register four cycles later, run on the gated clock of
 the requesting unit (``gclk_detector``, ``gclk_lane`` or ``gclk_canceller``).
@@ -1052,7 +1065,10 @@ core reset.
 
 The budget is an insertion delay of at most 3.5 ns from the pad and a skew
 of at most 0.6 ns at the slow corner, over all core register and SRAM
-clock pins.
+clock pins. The insertion delay counts from the edge at the pad cell's pad
+pin: the board driver that the constraints put on the clock port (about
+0.28 ns into the pad's input capacitance at the slow corner) lies ahead of
+the pad.
 
 .. list-table:: Insertion delay estimate (slow corner)
    :header-rows: 1
