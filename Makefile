@@ -236,7 +236,7 @@ ci-flow: ci-checks check-floorplan
 early: $(call stage_db,place)
 	signoff run signoff/kinsale.toml --early $(call stage_db,place)
 
-signoff: views
+signoff: finish views
 	signoff run signoff/kinsale.toml --record -j $(THREADS)
 
 clean:
