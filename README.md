@@ -20,7 +20,8 @@ the east, facing in pairs across their channels, the message FIFO at the
 north of the spine. The placed design is in `doc/layout_placed.png`.
 
 **Status: not signed off.** taps-4 is `make signoff THREADS=12` at
-1eb9610 (whose flow files are those of this commit) from an empty build
+1eb9610 (whose stage scripts and settings are those of this commit; this
+commit adds the layout pictures to `make signoff`) from an empty build
 folder, every stage at twelve threads. Its clock ECO drives the clock
 cluster's gates from four buffers at the `core_clk` pad and takes delay
 buffers out of the chains that made two trees the latest, so the core
