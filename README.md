@@ -29,10 +29,10 @@ clock now meets its insertion limit: 2.658 to 3.151 ns from the pad at the
 slow corner (2.941 to 3.434 ns from the clock's ideal edge), skew 0.494 ns.
 Its final database passes setup (+0.056 ns) and hold (+0.052 ns) in the
 flow's own timing. Its full sign-off run, signoff-34 (`make signoff`'s
-`--record -j 12` run from 03:19), had passed 26 checks when this was
-written, LVS, slack and clocks among them, with routing open on its
-top-layer tool item alone, which is on the pending list; its DRC was still
-running.
+`--record -j 12` run, 03:19 to 05:13), ends in **SIGNOFF OPEN**: 28
+checks pass (DRC with the kit's rules and density, LVS, slack, clocks, IR,
+power and the rest), and routing is open only on its top-layer tool item,
+which is on the pending list.
 
 The power ratios and utilization still miss (figures below).
 
@@ -53,8 +53,8 @@ commit in CI.
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | 16 packets per 4,096-sample step, sustained | 16 (lowest over 5 measured steps); the bench check passes in signoff-34 | signoff-32, run test=workload; signoff-34 |
-| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | +0.056 ns in the flow's final stage (the sorter's `entry_power_q[6]`); sign-off's slack check passes in every mode and corner (57 of 57 items); taps-3 +0.036 ns in signoff-32 | taps-4, signoff-34, signoff-32 |
-| timing, hold | 50 ps uncertainty, every corner and mode | +0.052 ns at the fast corner in the flow's final stage (bank 6 `A_DIN[56]`); sign-off's slack check passes in every mode and corner; taps-3 +0.044 ns in signoff-32 | taps-4, signoff-34, signoff-32 |
+| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | +0.056 ns in func and mbist at the slow corner, passes (57 of 57 items); the same in the flow's final stage (the sorter's `entry_power_q[6]`); taps-3 +0.036 ns | signoff-34, taps-4, signoff-32 |
+| timing, hold | 50 ps uncertainty, every corner and mode | +0.016 ns in scan_shift at the fast corner (configuration FIFO read pointer to its synchronizer), passes in every mode and corner; +0.052 ns in func in the flow's final stage (bank 6 `A_DIN[56]`); taps-3 +0.044 ns | signoff-34, taps-4, signoff-32 |
 | port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | from the clock pad's edge; sign-off's sdc check passes | signoff-34 |
 | electrical | Liberty slew, capacitance, fanout 8 | passes at every corner and mode | signoff-34 |
 | clock-pin slew | 150 ps at the typical corner | sign-off's clocks check passes (21 of 21 items); taps-3 74.87 ps at most (a detector history register clock pin) | signoff-34, signoff-32 |
@@ -69,8 +69,8 @@ commit in CI.
 | idle power | standard cells within 16% of full load | 49.3% on the final netlist, extracted (`make power-final`: 5.023 of 10.187 mW, the clock network 2.562 mW at idle), fails; 50.1% in taps-3 | taps-4, taps-3 |
 | quarter-load power | core with SRAMs within 40% of full load | 81.8% on the final netlist, extracted (11.923 of 14.578 mW, core with SRAMs), fails; 82.0% in taps-3 | taps-4, taps-3 |
 | BIST power | each BIST run below full-load power | banks 73.4% to 76.3% of full load (14.578 mW), FIFO 44.9% at each port (`make power-bist`), passes; BIST passes on the final netlist (`make bist-final`) | taps-4 |
-| DRC and LVS | clean | LVS passes on taps-4; DRC passes on taps-3 (863 KLayout rules and density, 0 violations), not ended on taps-4 when this was written | signoff-34, signoff-32 |
-| cells | about 32,000 (ceiling 64,000) | 61,008 after synthesis without ABC's buffers, with `LANES` = 4 (`make cell-count` on taps-4; sign-off counts 63,234 on clean-4's netlist); 81,912 after the ECO stages in taps-4, 81,991 in taps-3 | taps-4, signoff-23, taps-3 |
+| DRC and LVS | clean | DRC passes (the kit's rules and density, 0 violations; 781 markers inside the kit's pad cells not counted), LVS passes | signoff-34 |
+| cells | about 32,000 (ceiling 64,000) | 61,008 after synthesis without ABC's buffers, with `LANES` = 4 (`make cell-count` on taps-4; sign-off counts 63,234 in signoff-34); 81,912 after the ECO stages in taps-4, 81,991 in taps-3 | taps-4, signoff-34, taps-3 |
 | coverage | 90% of lines and branches | lines 98.96%, branches 96.43%; the coverage check passes in signoff-34 | signoff-32, signoff-34, CI |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20; survivors in `runs/mutants.rst`; the mutants check passes in signoff-34 | signoff-32, signoff-34, CI |
 
@@ -88,11 +88,10 @@ flow at this commit from an empty build folder through synthesis,
 placement, the clock tree with its bank-column taps, global and detailed
 routing with antenna repair and fillers, the clock ECO with its root
 buffers at the pad, the routed ECO stages, the final database, views and
-GDS with seal ring and our own fill (taps-4); in signoff-34 (taps-4) every check that had
-ended when this was written but the routing tool item: lvs, slack, clocks,
-parasitics, antenna, grid, ir, power, equiv, rtl, sdc, crossings, gatesim,
-electrical, structure, placement, macros and the rest (signoff-32 passed
-DRC on taps-3); clock
+GDS with seal ring and our own fill (taps-4); in signoff-34 (taps-4) every check but the
+routing tool item: drc, lvs, slack, clocks, parasitics, antenna, grid, ir,
+power, equiv, rtl, sdc, crossings, gatesim, electrical, structure,
+placement, macros and the rest; clock
 insertion and skew at both corners, scan flush, four-state reset, BIST on
 the final netlist, BIST power, IR drop at 1.25 times full load and the
 signal layers on taps-4's final database.
@@ -118,7 +117,9 @@ FIFO write clock gate's pins (taps-2, and again in taps-4 from an empty
 folder), which the first ECO pass clears by routing the gate's four nets
 again once the extraction shows its scan enable open; the route stage's
 own violation rounds route only the nets named in the report, which was
-not enough there. Setup and hold pass with thin margins (+0.056 ns setup and +0.052 ns hold in the flow's final timing).
+not enough there. Setup and hold pass with thin margins (sign-off: setup +0.056 ns at the slow corner, hold +0.016 ns in
+`scan_shift` at the fast corner, from the configuration FIFO's read
+pointer to its synchronizer).
 The insertion limit holds with 0.35 ns to spare from the pad pin and 0.07
 ns from the clock's ideal edge, counted without derates.
 
