@@ -50,7 +50,7 @@ detailed_placement
 # master for them.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -sink_clustering_buffer $cts_leaf_buffer -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -balance_levels -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
