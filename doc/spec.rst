@@ -1006,19 +1006,10 @@ builder builds the local tree at its end. Clock nets are routed on Metal4
 and Metal5 only, so the estimate before routing uses those layers' wire
 resistance and capacitance.
 
-The always-clocked registers toggle their tree at every load, so that tree
-is kept short. After global placement, and before the scan chains are
-stitched, the registers on the pad's output net (the reset and crossing
-synchronizers, the FIFO pointer synchronizers, the sequencer's step tests
-and the ADC hand-off, 47 in all) move into a block just above the cluster,
-and their logic stays where the placer put it. The long wires then carry
-their data, which changes far less often than the clock. The bank rotation
-counter and ``ring_full`` stay by the spine: from the corner, the rotation's
-path to the bank gates in the cluster crossed the die twice and missed by
-0.57 ns after the tree. Each leaf buffer of the tree drives at most eight
-sinks within 60 um and is an ``sg13g2_buf_4``, where the builder's own
-choice was ``sg13g2_buf_16`` with four and a half times its input
-capacitance.
+Each leaf buffer drives at most eight sinks within 60 um. It is an
+``sg13g2_buf_4``: the builder's own choice there was ``sg13g2_buf_16``, whose
+input capacitance is four and a half times larger, and a leaf toggles with
+every edge of its branch.
 
 The SRAMs block Metal1 to Metal4, and Metal4 is the only vertical clock
 layer, so no clock wire crosses a bank column upright. Each bank column
