@@ -77,7 +77,7 @@ set cts_cluster_size 8
 # A leaf drives at most eight registers within 60 um. The builder's own choice
 # there was sg13g2_buf_16, whose input alone loads the tree like six clock
 # pins; sg13g2_buf_4 took 0.2 mW off the idle clock network and 0.4 mW off
-# full load at the tree stage, for 0.12 ns more insertion.
+# full load at the tree stage, for 0.18 ns more insertion.
 set cts_leaf_buffer sg13g2_buf_4
 set cts_cluster_diameter 60
 # A shorter distance (150 um) put more buffers in series on the trunks and
