@@ -1188,6 +1188,13 @@ run one detection round where quarter load runs two. The quarter-load
 target then leaves the standard cells at quarter load only a small fraction
 of their full-load power (see the power estimate in the run records).
 
+On the final netlist a detection round costs about 2.3 groups of standard
+cell energy, not the 30% aimed at above, and B is larger than a group. Both
+ratios are therefore far from their targets, and the changes made along the
+levers above moved them by a few points only. Meeting them needs a detector
+round that costs a small fraction of a group and an always-clocked part
+close to zero, which this architecture does not give.
+
 The ratios are measured from the bench's idle, quarter and workload runs,
 first on the trial netlist with a breakdown by unit and then on the final
 netlist with parasitics.

@@ -224,3 +224,124 @@ needs, besides the detector change in item 1 above, the ungated registers
 gathered near the clock root (or fed from their unit's gate), so that the
 always-running tree shrinks to a few buffers. Both are changes to the RTL
 and the floorplan that need a new run of the whole flow.
+
+Tree-stage probes
+=================
+
+The changes above were tried at the tree stage before any of them went into
+a full run. Each variant ran ``make cts`` at four threads, and the bench's
+idle, quarter and workload runs were simulated on the netlist written from
+its tree-stage database. ``scripts/power/power_report.tcl`` then read that
+netlist at the typical corner with parasitics that ``estimate_parasitics
+-placement -spef_file`` wrote from the same database, with the flow's
+clock-wire values. The probe scripts are not part of the repository. On
+taps-4's own tree-stage database the method gave 49.2% and 81.3%, against
+49.3% and 81.8% on taps-4's final netlist with extracted parasitics, so it
+ranks the variants, while its absolute figures lie about 12% below the
+final ones.
+
+.. list-table:: Tree-stage probes, mW (placement estimate, typical corner)
+   :header-rows: 1
+
+   * - variant
+     - clock network idle / full
+     - standard cells idle / full
+     - idle ratio
+     - quarter ratio
+     - core_clk sinks (slow, estimate)
+     - setup after the tree
+   * - taps-4 (1eb9610)
+     - 2.032 / 3.570
+     - 4.403 / 8.957
+     - 49.2%
+     - 81.3%
+     - 3.627 to 3.992 ns
+     - -0.008 ns
+   * - A: every ungated register in a block above the cluster
+     - 1.654 / 3.191
+     - 4.272 / 8.830
+     - 48.4%
+     - 81.1%
+     - 3.572 to 3.936 ns
+     - -0.567 ns (bank rotation to the bank gates)
+   * - B: A with sg13g2_buf_4 leaf buffers
+     - 1.442 / 2.789
+     - 4.063 / 8.429
+     - 48.2%
+     - 80.4%
+     - 3.748 to 4.112 ns
+     - -0.724 ns (as A)
+   * - C: A with the bank rotation and ``ring_full`` left by the spine
+     - 2.062 / 3.599
+     - 4.491 / 9.046
+     - 49.6%
+     - 81.4%
+     - 3.628 to 3.992 ns
+     - +0.021 ns
+   * - D: detector history and matched filter written in place, a gate per slot
+     - 2.126 / 3.768
+     - 5.089 / 9.684
+     - 52.5%
+     - 85.9%
+     - 4.192 to 4.557 ns
+     - -0.946 ns
+   * - E: D with the slot gates behind the row gates
+     - 2.066 / 3.737
+     - 4.995 / 9.650
+     - 51.8%
+     - 84.6%
+     - 4.732 to 5.096 ns
+     - -1.007 ns
+
+Gathering the 50 ungated registers at the root (A) took 0.38 mW off the
+clock network at every load, but the rotation counter, whose outputs change
+in every cycle, then drove the spine from the corner, and the bank array's
+cells rose by 0.16 mW. Its path to the bank gates in the cluster crossed the
+die twice and missed by 0.57 ns. With the rotation and ``ring_full`` left by
+the spine (C), a trunk to them remains and the clock network came out 0.03
+mW higher than taps-4's, so neither form of the gathering is kept.
+
+The leaf buffers (B against A) took 0.21 mW off the clock network at idle
+and 0.40 mW at full load. The builder had put an sg13g2_buf_16 at each of
+the 3,130 tree positions; with the leaf buffer set, 1,563 of them are
+sg13g2_buf_4, and the latest sink moved 0.18 ns later. This change is kept
+(flow/settings.tcl) and goes into the next full run. It lowers the power at
+every load by about the same amount, so the ratios move by less than a
+point.
+
+The detector changes (D and E, on their own branches of the RTL) were
+bit-identical at the detector's ports to the shift-register design over
+six and nine million compared cycles, and passed the unit and chip
+benches. Both cost more power than they saved. The history registers
+rose from 0.284 to 0.705 mW at idle although only 16 of them are clocked
+at an advance: every slot's D pin now hangs on the write data, which
+changes at every advance, where before only the head of each row did.
+The 240 gates also made the detector's trees the latest of the chip, and the
+balance then delayed every other tree (1,772 and 2,553 delay buffers against
+587), which puts insertion 0.57 and 1.1 ns later and breaks the gate enable
+paths. Neither went into the RTL. A history written in place needs its write
+data gated per row and its slot gates placed so that their trees are not
+the latest; that is open work.
+
+What the targets need
+=====================
+
+Taps-4's final figures split into a part B that does not depend on the
+load, a detection round D and a group G, since idle runs one round, quarter
+load two rounds and one group, and the workload one round and four groups
+(its 16 packets reach the packet limit in round one, so round two does not
+run). From the standard cells (5.023, 9.309 and 10.187 mW), G is 1.29 mW,
+D is 3.00 mW and B is 2.03 mW. A detection round costs 2.3 groups, where the
+plan assumed 0.3.
+
+The idle target needs ``B + D <= 0.16 / 0.84 x 4G``, that is B + D at most
+0.98 mW against 5.02 mW today, a fifth. Even with B at zero, a detection
+round would have to cost a third of what it costs now. For the quarter-load target
+with the SRAM power as measured (2.615 mW at quarter load, 4.390 mW at full
+load), the quarter-load standard cells must stay below ``0.4 x (P_full +
+4.390) - 2.615``, which is 3.22 mW with today's full-load 10.19 mW, while
+two detection rounds alone take 6.0 mW. Both targets therefore need a
+detector whose round costs a small fraction of a group, and an always-on
+part B near zero. The changes tried so far (the spine selects and pipes, the
+host gates, the leaf buffers, the gathering and the detector histories)
+move the ratios by a few points at most.

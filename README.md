@@ -13,16 +13,18 @@ pads, from SystemVerilog by our own Yosys and OpenROAD Tcl flow under make.
 
 ![Routed chip](doc/layout_routed.png)
 
-The picture is the routed chip of taps-4, the build of this commit's flow
-(made by `scripts/layout_picture.tcl` on its final database and shrunk by
+The picture is the routed chip of taps-4, the last full build (made by `scripts/layout_picture.tcl` on its final database and shrunk by
 make's recipe for `doc/layout_routed.png`): banks 0 to 3 in the west column and 4 to 7 in
 the east, facing in pairs across their channels, the message FIFO at the
 north of the spine. The placed design is in `doc/layout_placed.png`.
 
 **Status: not signed off.** taps-4 is `make signoff THREADS=12` at
-1eb9610 (whose stage scripts and settings are those of this commit; this
-commit adds the layout pictures to `make signoff`) from an empty build
-folder, every stage at twelve threads. Its clock ECO drives the clock
+1eb9610 from an empty build folder, every stage at twelve threads. This
+commit's flow differs from it in one setting: the clock tree's leaf buffers
+are sg13g2_buf_4 instead of the tree builder's sg13g2_buf_16, which took
+0.21 mW off the idle clock network and 0.40 mW off full load in a probe at
+the tree stage (`runs/power_estimate.rst`). Its full run (taps-5) is not
+part of this commit's figures. Its clock ECO drives the clock
 cluster's gates from four buffers at the `core_clk` pad and takes delay
 buffers out of the chains that made two trees the latest, so the core
 clock now meets its insertion limit: 2.658 to 3.151 ns from the pad at the
@@ -44,7 +46,7 @@ power on clean-3).
 ## Targets
 
 Figures come from the run named beside them (runs are listed in
-`runs/README.rst`). taps-4 is the build of this commit's flow from an
+`runs/README.rst`). taps-4 is the build of 1eb9610's flow from an
 empty build folder, and signoff-34 its full sign-off run (`make signoff`,
 recorded in `runs/signoff.csv`); taps-3 is the build before it. The bench,
 coverage and mutant figures are from signoff-34 and from the current
@@ -84,7 +86,7 @@ Closed: the specification, interface and review documents; the reference
 model and its cases; the RTL of every unit (frozen at 5d1f206, one change
 since); the chip testbench, whose twelve runs pass; coverage and mutants;
 the constraints of the three modes, whose pad budgets sign-off accepts; the
-flow at this commit from an empty build folder through synthesis,
+flow at 1eb9610 from an empty build folder through synthesis,
 placement, the clock tree with its bank-column taps, global and detailed
 routing with antenna repair and fillers, the clock ECO with its root
 buffers at the pad, the routed ECO stages, the final database, views and
@@ -100,13 +102,18 @@ Open, each with its row in `signoff/pending`:
 
 - the routing check's top layer, a tool item: it counts the bond-pad ports
   on TopMetal2 (51 nets, unchanged on signoff 1.6d in signoff-27 and
-  signoff-29 to signoff-34), and `make signal-layers` stands in for it and
+  signoff-29 to signoff-35), and `make signal-layers` stands in for it and
   passes; the row covers that item alone, so an open net fails the check;
 - the power ratios, which still miss by far (49.3% and 81.8% in taps-4);
   `runs/power_estimate.rst` gives the causes by unit and on the final
   netlist: at idle the clock network takes 2.562 mW and the detector 1.017
-  mW of the 5.023 mW of standard cells, and the detector and the ungated
-  registers need a change of the RTL and the floorplan;
+  mW of the 5.023 mW of standard cells. Tree-stage probes of the leaf
+  buffers, of the ungated registers gathered at the clock root and of two
+  detector histories written in place moved the ratios by a point at most
+  or made them worse. By taps-4's figures a detection round costs 2.3
+  groups of standard-cell energy, and the idle target needs the
+  always-clocked part and one round together at a fifth of today's, which
+  this architecture does not give;
 - utilization above the 53% that the core was sized for (59.6%);
 - a weak burst just before a step boundary that a stronger burst of the
   next step overlaps can be lost; the specification lists this under its
