@@ -292,6 +292,13 @@ final ones.
      - 84.6%
      - 4.732 to 5.096 ns
      - -1.007 ns
+   * - F: D with staging entries and one gate per column
+     - 2.106 / 3.715
+     - 4.360 / 8.940
+     - 48.8%
+     - 79.4%
+     - 4.086 to 4.436 ns
+     - -0.992 ns
 
 Gathering the 50 ungated registers at the root (A) took 0.38 mW off the
 clock network at every load, but the rotation counter, whose outputs change
@@ -309,19 +316,29 @@ sg13g2_buf_4, and the latest sink moved 0.18 ns later. This change is kept
 every load by about the same amount, so the ratios move by less than a
 point.
 
-The detector changes (D and E, on their own branches of the RTL) were
+The detector changes (D, E and F, on their own branches of the RTL) were
 bit-identical at the detector's ports to the shift-register design over
-six and nine million compared cycles, and passed the unit and chip
-benches. Both cost more power than they saved. The history registers
+6, 9 and 14 million compared cycles, and passed the unit and chip
+benches. D and E cost more power than they saved. The history registers
 rose from 0.284 to 0.705 mW at idle although only 16 of them are clocked
 at an advance: every slot's D pin now hangs on the write data, which
 changes at every advance, where before only the head of each row did.
 The 240 gates also made the detector's trees the latest of the chip, and the
 balance then delayed every other tree (1,772 and 2,553 delay buffers against
 587), which puts insertion 0.57 and 1.1 ns later and breaks the gate enable
-paths. Neither went into the RTL. A history written in place needs its write
-data gated per row and its slot gates placed so that their trees are not
-the latest; that is open work.
+paths.
+
+F keeps the newest output of rows 0 to 14 in 15 staging entries and writes
+a whole column of the history (all 16 rows of one slot) at the advance of
+row 15, behind one gate per column: 30 gates, and on average 31 registers
+clocked per advance. The detector's cells fell from 1.012 to 0.860 mW at
+idle and from 2.000 to 1.709 mW at quarter load, and its history clock from
+0.157 to 0.029 mW. The latest tree, however, is now the detector's pipeline
+clock registers, 0.45 ns later than taps-4's latest, and the 1,170 delay
+buffers of the balance ate most of the gain: the standard cells fell by
+0.04 mW at idle and the ratios by 0.4 and 1.9 points. The placement shows
+no reason for that tree's delay that could be fixed at once, and with 0.35
+ns of insertion margin in taps-4 the change did not go into the RTL.
 
 What the targets need
 =====================

@@ -108,9 +108,9 @@ Open, each with its row in `signoff/pending`:
   `runs/power_estimate.rst` gives the causes by unit and on the final
   netlist: at idle the clock network takes 2.562 mW and the detector 1.017
   mW of the 5.023 mW of standard cells. Tree-stage probes of the leaf
-  buffers, of the ungated registers gathered at the clock root and of two
-  detector histories written in place moved the ratios by a point at most
-  or made them worse. By taps-4's figures a detection round costs 2.3
+  buffers, of the ungated registers gathered at the clock root and of three
+  detector histories written in place moved the ratios by two points at
+  most or made them worse. By taps-4's figures a detection round costs 2.3
   groups of standard-cell energy, and the idle target needs the
   always-clocked part and one round together at a fifth of today's, which
   this architecture does not give;
