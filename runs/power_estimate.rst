@@ -229,7 +229,7 @@ Tree-stage probes
 =================
 
 The changes above were tried at the tree stage before any of them went into
-a full run. Each variant ran ``make cts`` at four threads, and the bench's
+a full run. Each variant ran ``make cts`` at three or four threads, and the bench's
 idle, quarter and workload runs were simulated on the netlist written from
 its tree-stage database. ``scripts/power/power_report.tcl`` then read that
 netlist at the typical corner with parasitics that ``estimate_parasitics
@@ -343,7 +343,7 @@ ns of insertion margin in taps-4 the change did not go into the RTL.
 What the targets need
 =====================
 
-Taps-4's final figures split into a part B that does not depend on the
+The final figures of taps-4 split into a part B that does not depend on the
 load, a detection round D and a group G, since idle runs one round, quarter
 load two rounds and one group, and the workload one round and four groups
 (its 16 packets reach the packet limit in round one, so round two does not
