@@ -85,8 +85,8 @@ estimate_parasitics -placement
 balance_leaf_trees $clock_balance_window
 detailed_placement
 
-# Port budgets now count from the tree's mean arrival, so the constraints are
-# read again with the tree built.
+# With the tree built the clocks are propagated, so the constraints are read
+# again; the port budgets count from the clock pad's edge.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en bist_mode}]

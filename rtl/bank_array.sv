@@ -355,10 +355,10 @@ module bank_array #(
     end
 
     // canceller write-back and pair addresses
-    assert property (@(posedge clk_core)
+    assert property (@(posedge clk_core) disable iff (!rst_core_n)
         can_wr_valid == $past(can_rd_grant, 5));
 
-    assert property (@(posedge clk_core)
+    assert property (@(posedge clk_core) disable iff (!rst_core_n)
         !can_wr_valid || can_wr_addr == $past(can_rd_addr, 5) && can_write_banks == $past(can_read_banks, 5));
 
     assert property (@(posedge clk_core)

@@ -255,10 +255,10 @@ module canceller #(
     end
 
     // write-back timing
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
         can_rd_data_valid == $past(stage_valid[2]));
 
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
         can_wr_valid == $past(can_rd_grant, 5));
 
 endmodule

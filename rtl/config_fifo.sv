@@ -3,7 +3,9 @@
 // Four packets are kept in host-domain flops and read in place by the core
 // through Gray pointers. The core takes a packet only after it has been
 // visible for four cycles with the host out of reset, so an entry that shows
-// up because a host reset disturbed the write pointer is never applied.
+// up because a host reset disturbed the write pointer is never applied. The
+// entries have no reset: the pointers alone decide which are valid, and a
+// host reset leaves unchanged an entry that the core may be reading.
 module config_fifo #(
     parameter int W = 40
 ) (
@@ -74,12 +76,8 @@ module config_fifo #(
         end
     end
 
-    always_ff @(posedge gclk_host_rx or negedge rst_host_n) begin
-        if (!rst_host_n) begin
-            for (int index = 0; index < 4; index++) begin
-                entry[index] <= '0;
-            end
-        end else if (write) begin
+    always_ff @(posedge gclk_host_rx) begin
+        if (write) begin
             entry[wr_ptr[1:0]] <= wr_data;
         end
     end
