@@ -50,7 +50,7 @@ define open_net_check
 endef
 
 .PHONY: all synth floorplan pads macros scan pdn global_place stitch place cts scan_hold global_route route route_rc clock_eco clock_rc eco_shift eco eco_rc eco2 eco2_rc eco3 finish views \
-        cell-count check-floorplan ci-checks ci-flow early signoff clean FORCE
+        cell-count check-floorplan ci-checks ci-flow early signoff own-checks clean FORCE
 
 all: place
 
@@ -236,8 +236,20 @@ ci-flow: ci-checks check-floorplan
 early: $(call stage_db,place)
 	signoff run signoff/kinsale.toml --early $(call stage_db,place)
 
+# The sign-off command, then the project's own checks on the same database.
+# Either failing fails the target, and an own check's miss passes only with
+# its row in signoff/pending (scripts/own_checks.sh).
+OWN_CHECKS_DIR     ?= $(BUILD)/own_checks
+OWN_CHECK_THREADS  ?= 2
+
 signoff: finish views
-	signoff run signoff/kinsale.toml --record -j $(THREADS)
+	@status=0; \
+	signoff run signoff/kinsale.toml --record -j $(THREADS) || status=1; \
+	OWN_CHECK_THREADS=$(OWN_CHECK_THREADS) scripts/own_checks.sh run $(OWN_CHECKS_DIR) || status=1; \
+	exit $$status
+
+own-checks:
+	OWN_CHECK_THREADS=$(OWN_CHECK_THREADS) scripts/own_checks.sh run $(OWN_CHECKS_DIR)
 
 clean:
 	rm -rf $(BUILD)

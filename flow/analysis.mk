@@ -42,15 +42,18 @@ clock-report:
 	    fi; \
 	done; exit $$status
 
-# standard-cell utilization outside the SRAM keep-outs
+# Cells and SRAMs over the core against the planned utilization, and the
+# standard cells outside the SRAM keep-outs
 UTIL_DB ?= $(FINAL_DB)
 
 utilization:
 	@mkdir -p $(ANALYSIS)
 	@UTIL_DB=$(UTIL_DB) $(ANALYSIS_RUN) scripts/ir/utilization.tcl > $(ANALYSIS)/utilization.log 2>&1; \
 	    code=$$?; grep -E '^utilization:' $(ANALYSIS)/utilization.log; \
-	    if [ $$code -ne 0 ] || ! grep -q '^utilization: standard cells over' $(ANALYSIS)/utilization.log; then \
-	        echo "utilization: FAIL no figure (status $$code), see $(ANALYSIS)/utilization.log"; exit 1; \
+	    if [ $$code -ne 0 ] || ! grep -q '^utilization: PASS' $(ANALYSIS)/utilization.log; then \
+	        grep -q '^utilization: FAIL' $(ANALYSIS)/utilization.log || \
+	            echo "utilization: FAIL no figure (status $$code), see $(ANALYSIS)/utilization.log"; \
+	        exit 1; \
 	    fi
 
 # The power runs of flow/power.mk on the final netlist, read with the
@@ -85,7 +88,7 @@ power-final: power-final-sim
 	    fi
 
 # Memory BIST runs: one activity dump per run, from the gate-level BIST benches
-BIST_ACTIVITY ?= $(sort $(wildcard build/gls/bist/final/activity/*/activity.vcd.gz))
+BIST_ACTIVITY ?= $(sort $(wildcard $(GATESIM_BUILD)/bist/$(GATESIM_TAG)/activity/*/activity.vcd.gz))
 BIST_SCOPE    ?= bist_tb/dut
 
 power-bist:
@@ -128,3 +131,27 @@ signal-layers:
 	    if [ $$code -ne 0 ] || ! grep -q '^signal_layers: PASS' $(ANALYSIS)/signal_layers.log; then \
 	        grep -q '^signal_layers: FAIL' $(ANALYSIS)/signal_layers.log || echo "signal_layers: FAIL openroad stopped (status $$code)"; exit 1; \
 	    fi
+
+# The own checks' judge on made-up results: a miss without its pending row, a
+# miss that its row does not cover and a check that did not run must each fail
+# it, and a miss with its row must pass it.
+OWN_BAD := $(BUILD)/own_checks_bad
+OWN_PASSING := clock-report signal-layers utilization scan-flush reset-x bist-final power-bist ir-125
+OWN_RATIOS := power: FAIL standard-cell idle ratio 49.7% over 16.0%; quarter-load core ratio 81.3% over 40.0%
+
+.PHONY: own-checks-bad
+own-checks-bad:
+	@rm -rf $(OWN_BAD); mkdir -p $(OWN_BAD)/results
+	@for target in $(OWN_PASSING); do echo 0 > $(OWN_BAD)/results/$$target.status; : > $(OWN_BAD)/results/$$target.log; done
+	@echo 1 > $(OWN_BAD)/results/power-final.status
+	@echo '$(OWN_RATIOS)' > $(OWN_BAD)/results/power-final.log
+	@scripts/own_checks.sh judge $(OWN_BAD)/results > $(OWN_BAD)/covered.log || { cat $(OWN_BAD)/covered.log; echo "FAIL: a miss with its pending row failed the judge"; exit 1; }
+	@grep -v '^power_ratios' signoff/pending > $(OWN_BAD)/pending
+	@$(call expect_failure,PENDING=$(OWN_BAD)/pending scripts/own_checks.sh judge $(OWN_BAD)/results,\
+	    $(OWN_BAD)/no_row.log,own-checks without the row,'no row power_ratios')
+	@echo '$(OWN_RATIOS); idle activity comes from a failing bench run' > $(OWN_BAD)/results/power-final.log
+	@$(call expect_failure,scripts/own_checks.sh judge $(OWN_BAD)/results,\
+	    $(OWN_BAD)/uncovered.log,own-checks with a failing bench,'a failure that row power_ratios does not cover')
+	@rm $(OWN_BAD)/results/ir-125.status
+	@$(call expect_failure,scripts/own_checks.sh judge $(OWN_BAD)/results,\
+	    $(OWN_BAD)/not_run.log,own-checks with a check not run,'FAIL ir-125: not run')

@@ -49,8 +49,9 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between scan chain segments on different clock branches, transparent while the clock is low"
 
-# The output pads drive the 10 pF board load, above their Liberty limit; their
-# tables reach 30 pF, and sign-off holds the pins to the tables' range.
+# The output pads drive the 10 pF board load, above their Liberty limit. The
+# delay tables of sg13g2_IOPadOut16mA reach 15 pF, and sign-off holds the pins
+# to the tables' range.
 [[timing.macro_pin]]
 name = ["u_pad_host_in_credit/pad", "u_pad_host_out_data_*/pad", "u_pad_host_out_valid/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]
 reason = "the board load of 10 pF is above the pad cell's Liberty limit and within its delay tables"
@@ -92,7 +93,7 @@ reason = "the ADC pad registers hold a sample for a whole adc_clk period, and th
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_host_link.u_config_fifo.entry[*]_reg"]
-reason = "configuration FIFO words, read by the core only at entries that the synchronized Gray write pointer shows as written"
+reason = "configuration FIFO words, read by the core only at entries that the synchronized Gray write pointer shows as written; the words have no reset, so a host reset leaves a word that the core is reading unchanged"
 
 [[crossing]]
 scheme = "other"

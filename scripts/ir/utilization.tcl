@@ -107,3 +107,9 @@ puts [format "utilization: %d standard cells %.0f um2, fillers and decaps %.0f u
 puts [format "utilization: standard cells over the core outside the SRAM keep-outs %.1f%%" [expr {100 * $utilization}]]
 puts [format "utilization: cells and SRAMs over the core %.1f%%, floorplan sized for %.0f%% (CORE_UTILIZATION)" \
     [expr {100 * $overall}] [expr {100 * $planned}]]
+
+if {$overall > $planned} {
+    fail [format "cells and SRAMs over the core %.1f%%, above the %.0f%% the core was sized for" \
+        [expr {100 * $overall}] [expr {100 * $planned}]]
+}
+puts [format "utilization: PASS %.1f%% within %.0f%%" [expr {100 * $overall}] [expr {100 * $planned}]]

@@ -1,0 +1,100 @@
+#!/usr/bin/env bash
+# The project's own checks on the final database, after the sign-off command
+#
+#   scripts/own_checks.sh run FOLDER      run every check into FOLDER, then judge it
+#   scripts/own_checks.sh judge FOLDER    judge the logs and exit codes in FOLDER
+#
+# A check that fails is accepted only where signoff/pending has a row for it
+# and every FAIL line of its log names that row's item. PENDING overrides the
+# pending file.
+set -uo pipefail
+
+command=${1:?usage: own_checks.sh run|judge FOLDER}
+folder=${2:?usage: own_checks.sh run|judge FOLDER}
+pending=${PENDING:-signoff/pending}
+threads=${OWN_CHECK_THREADS:-3}
+
+# check, its pending row (- for none), and the FAIL lines that row covers
+checks=(
+    "clock-report   -             -"
+    "signal-layers  -             -"
+    "utilization    utilization   ^utilization: FAIL cells and SRAMs over the core"
+    "scan-flush     -             -"
+    "reset-x        -             -"
+    "bist-final     -             -"
+    "power-final    power_ratios  ^power: FAIL ((standard-cell idle ratio|quarter-load core ratio) [0-9.]+% over [0-9.]+%(; |$))+$"
+    "power-bist     -             -"
+    "ir-125         -             -"
+)
+
+run_check() {
+    local target=$1
+    make --no-print-directory "$target" ANALYSIS="$folder" ANALYSIS_THREADS="$threads" \
+        GATESIM_BUILD="$folder/gls" GATESIM_JOBS="$threads" > "$folder/$target.log" 2>&1
+    echo $? > "$folder/$target.status"
+}
+
+run_all() {
+    rm -rf "$folder"
+    mkdir -p "$folder"
+
+    # The gate-level checks share one set of kit models, built first. power-bist
+    # reads bist-final's activity and ir-125 power-final's figures.
+    make --no-print-directory gatesim-models GATESIM_BUILD="$folder/gls" > "$folder/gatesim-models.log" 2>&1 ||
+        echo "own-checks: kit models for the gate-level checks failed, see $folder/gatesim-models.log"
+    local first=(clock-report signal-layers utilization scan-flush reset-x bist-final power-final)
+    for target in "${first[@]}"; do
+        run_check "$target" &
+    done
+    wait
+    for target in power-bist ir-125; do
+        run_check "$target" &
+    done
+    wait
+}
+
+judge() {
+    local failed=0
+    local entry target key pattern status
+    for entry in "${checks[@]}"; do
+        read -r target key pattern <<< "$entry"
+        if [[ ! -f $folder/$target.status || ! -f $folder/$target.log ]]; then
+            echo "own-checks: FAIL $target: not run (no log or exit code in $folder)"
+            failed=1
+            continue
+        fi
+        status=$(< "$folder/$target.status")
+        if [[ $status == 0 ]]; then
+            echo "own-checks: PASS $target"
+            continue
+        fi
+
+        # a miss is open only where its row exists and names every FAIL line
+        local fails
+        fails=$(grep -E ': FAIL' "$folder/$target.log" | grep -vE '^(make|own-checks)')
+        if [[ $key == - ]]; then
+            echo "own-checks: FAIL $target (exit $status, no pending row)"
+            failed=1
+        elif ! grep -qE "^$key( |$)" "$pending"; then
+            echo "own-checks: FAIL $target (exit $status, no row $key in $pending)"
+            failed=1
+        elif [[ -z $fails ]] || grep -vqE "$pattern" <<< "$fails"; then
+            echo "own-checks: FAIL $target (exit $status, a failure that row $key does not cover)"
+            failed=1
+        else
+            echo "own-checks: OPEN $target (pending row $key)"
+        fi
+        [[ -n $fails ]] && sed 's/^/    /' <<< "$fails" | head -5
+    done
+    if [[ $failed -ne 0 ]]; then
+        echo "own-checks: FAIL"
+        return 1
+    fi
+    echo "own-checks: PASS (open items are pending)"
+}
+
+case $command in
+    run)   run_all; judge ;;
+    judge) judge ;;
+    *)     echo "usage: own_checks.sh run|judge FOLDER" >&2; exit 2 ;;
+esac

@@ -143,7 +143,8 @@ KLayout, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in
     make finish            # clock tree, routing, the routed ECO stages and the final database
     make power             # idle, quarter and full-load power from the bench's activity
     make ci                # the landing checks (the test command)
-    make signoff           # the whole flow and the sign-off run, recorded in runs/signoff.csv
+    make signoff           # the whole flow, the sign-off run (recorded in runs/signoff.csv) and the own checks
+    make own-checks        # the own checks alone on the final database, into build/kinsale/own_checks
 
 The test command is `make ci`, which `.ci/run` calls. Results go to `build/`,
 which each checkout may link to a cache folder. The cases in `tests/cases`
