@@ -194,13 +194,15 @@ reset the chip holds no output credit and waits for the host to grant some.
 The chip counts up to 255 credits, and the host must not grant more than 255
 beyond the bytes it has received. Once the first byte of a message or answer
 has left, the chip sends its remaining bytes in consecutive host cycles for as
-long as it holds credit. A credit takes effect two host cycles after the
-cycle in which ``host_out_credit`` is high, so a host that keeps three or more
+long as it holds credit. A credit takes effect three host cycles after the
+cycle in which ``host_out_credit`` is high, so a host that keeps four or more
 credits outstanding sees no gap inside a message or answer.
 
-An answer waits for room in the FIFO, and the next packet is not parsed
-until its answer is in the FIFO. The host must therefore grant output credits
-whether or not its input bytes make progress.
+An answer waits for room in the FIFO. Up to five more packets are parsed
+meanwhile, four into the configuration crossing and one held in the parser.
+Then the input buffer fills and input credits stop until the host takes
+bytes. The host must therefore grant output credits whether or not its input
+bytes make progress.
 
 Credits across resets
 ---------------------
@@ -447,7 +449,9 @@ Resets
 
 The three resets are active low and asynchronous. They can be asserted and
 released in any order, and each must stay low for at least its minimum
-length. All three must be asserted once after power-up.
+length. After power-up all three resets must be low together once, as in
+the bring-up of the integration notes (Kinsale-SIC integration notes, section
+Bring-up). Every later reset of one domain is a reset of that domain alone.
 
 .. list-table::
    :header-rows: 1
@@ -473,12 +477,12 @@ A reset of one domain alone has these effects at the ports:
 * **Core reset.** Registers and counters return to their reset values and
   the sample count restarts, so the next sample stored is sample 0 of step
   0. Messages and answers not yet sent are lost. Bytes of the old output may
-  still appear in the first three host cycles after ``core_rst_n`` falls,
-  never later, so the host discards the message or answer in progress
-  together with those bytes. The next byte after them starts a new message
-  or answer. Input bytes sent within credit are kept and credits stay valid.
-  A packet whose last byte is sent at least three host cycles after
-  ``core_rst_n`` falls is executed after the reset, on the reset values. An
+  still appear up to the host cycle that begins at the third ``host_clk``
+  rising edge after ``core_rst_n`` falls, never later, so the host discards
+  the message or answer in progress together with those bytes. The next byte
+  after them starts a new message or answer. Input bytes sent within credit
+  are kept and credits stay valid. A packet whose last byte is sent in that
+  cycle or later is executed after the reset, on the reset values. An
   earlier packet that has had no answer may be lost and get none.
 * **ADC reset.** No sample is stored while the ADC domain is in reset. The
   sample count continues, so the first sample after the reset takes the
@@ -560,8 +564,9 @@ Where requests meet
        cancelled and counted in PACKETS_OK. Each message of a group is
        checked for room separately.
    * - answer and a FIFO with fewer than four free words
-     - The answer waits. The next packet waits in the parser, the input
-       buffer fills and input credits stop until the host takes bytes.
+     - The answer waits. Up to five more packets are parsed meanwhile, four
+       into the configuration crossing and one held in the parser. Then the
+       input buffer fills and input credits stop until the host takes bytes.
    * - ADC writer and a lane on one bank
      - The ADC writer wins and the lane retries four cycles later. Only the
        despread time shows it.
@@ -574,9 +579,10 @@ Where requests meet
    * - host byte while the host domain is in reset
      - refused, and no credit is granted during the reset
    * - host byte within credit while the core is in reset
-     - kept in the buffer. A packet completed from three host cycles after
-       ``core_rst_n`` falls waits and is executed after the core reset, and
-       further bytes fill the buffer until credits stop.
+     - kept in the buffer. A packet completed in the host cycle that begins
+       at the third ``host_clk`` rising edge after ``core_rst_n`` falls, or
+       later, waits and is executed after the core reset, and further bytes
+       fill the buffer until credits stop.
    * - ``host_out_credit`` while the host domain is in reset
      - ignored
    * - ADC sample while the ADC domain or the core is in reset

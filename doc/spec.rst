@@ -234,8 +234,13 @@ A detection round sweeps the offsets S_k-1 to S_k+4095 in two passes, the
 even offsets first and then the odd ones. A pass streams the samples of its
 parity at one a cycle. It covers 2,048 offsets and needs 256 more samples to
 fill the correlator (16 symbols of 16 chips), about 2,304 samples. The round
-takes about 4,608 cycles and 2,304 word reads, and with the end neighbours
-and the hand-off we budget 4,700 cycles.
+streams for about 4,608 cycles and makes 2,304 word reads, and with the end
+neighbours and the hand-off we budget 4,700 cycles. The detector holds up to
+two candidates for the sorter and stops when it finds another one before the
+sorter has taken one, so a round lasts longer the more candidates it has.
+With DET_THRESHOLD at 0 or 1 a round has about 1,400 candidates, and a
+round-two detection and one group can take 9,000 to 12,000 cycles against the
+``4700 + GROUP_MAX_CYCLES`` of the round-two test (see Deadline rule).
 
 A group of four lanes takes about 2,400 cycles:
 
@@ -264,7 +269,10 @@ for ``LANES`` up to 4 and 3,800 for 5 or 6, which bounds the group lengths
 above with about 700 cycles to spare. Round 2 runs only if round 1
 cancelled at least one burst, the round-2 bit of CONTROL is set, the packet
 limit has not been reached, and the same test passes for a detection round
-plus one group (``4700 + GROUP_MAX_CYCLES + 240``).
+plus one group (``4700 + GROUP_MAX_CYCLES + 240``). A round with many
+candidates takes longer than 4,700 cycles. Each group of round two still
+starts only if it passes the deadline test, so round two may then start
+none.
 
 With four lanes and groups of 2,400 cycles, the 23,040 cycles leave 18,340
 after the round-2 detection. A group may still start while 3,340 cycles
@@ -388,7 +396,8 @@ against entries already in the list.
    0 (the echo bound), or if ``P_weak <= P_strong >> (e(m) + 3)`` when
    ``d mod 32`` is 2 to 31 (the sidelobe bound, which includes m = 0). The
    rules run both ways, so a new strong candidate also removes the weaker
-   entries. With equal powers the one with the larger offset counts as the
+   entries. A candidate that a stronger entry drops removes no entry by these
+   bounds. With equal powers the one with the larger offset counts as the
    weaker.
 5. Capacity. If the list is full, the weakest is dropped, which is the new
    candidate if it is the weakest.
