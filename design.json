@@ -86,7 +86,7 @@
       "+test=registers",
       "+test=core_reset",
       "+test=adc_reset",
-      "+test=host_reset",
+      "+test=host_reset_sweep",
       "+test=all_resets +seed=3",
       "+test=fifo_full",
       "+test=worst",

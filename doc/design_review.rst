@@ -8,7 +8,8 @@ reported only faults they could show with a failing case. Each finding below
 has its fix in the design and the bench run or flow check that covers it.
 The bench runs are named as in the testbench (workload, quarter, idle,
 registers, core_reset, adc_reset, host_reset, all_resets, fifo_full, worst,
-bist, review).
+bist, review). The bench runs host_reset as host_reset_sweep, which then
+sweeps a host reset over a configuration write.
 
 .. list-table:: Findings of the first review
    :header-rows: 1
@@ -138,7 +139,9 @@ A second review of the revised plan worked five more cases through it.
        four cycles and drops it if the flag rises, and the core waits 16
        cycles after its own reset before it reads a crossing.
      - core_reset, adc_reset, host_reset, all_resets (all three resets
-       swept over each core cycle of a configuration write and its answer)
+       swept over each core cycle of a configuration write and its answer),
+       host_reset_sweep (a host reset alone in each sixteenth of a host
+       cycle after a write's last byte)
    * - 3
      - Credits already granted are not handled across a reset, so the link
        can lose packets or hang. The host holds eight credits when

@@ -447,8 +447,10 @@ module kinsale_tb;
         expectation_t head;
         if (trace) note($sformatf("answer %08h %08h", header, data));
         forever begin
-            if (pending.size() == 0)
+            if (pending.size() == 0) begin
                 fail($sformatf("answer %08h %08h with no request outstanding", header, data));
+                return;
+            end
             head = pending[0];
             if (header == head.header && (data & head.mask) == (head.data & head.mask)) begin
                 answer_data[head.id] = data;
@@ -457,9 +459,13 @@ module kinsale_tb;
                 answers_taken++;
                 return;
             end
-            if (!head.optional)
+
+            // Under +keep_going a wrong answer is dropped and the request keeps its place.
+            if (!head.optional) begin
                 fail($sformatf("answer %08h %08h, expected %08h %08h (mask %08h)", header, data, head.header,
                                head.data, head.mask));
+                return;
+            end
             answer_lost[head.id] = 1'b1;
             void'(pending.pop_front());
         end
@@ -976,7 +982,7 @@ module kinsale_tb;
         pass();
     endtask
 
-    task automatic run_host_reset();
+    task automatic run_host_reset(input bit sweep);
         realtime     fall;
         int          earlier;
         int          after_first;
@@ -1023,7 +1029,127 @@ module kinsale_tb;
         expect_register(CONTROL, 32'h3, "CONTROL after the host reset");
         check_counters(2, expected.size(), 0, -1);
         if (groups_lost > 1) fail("more than one group lost at the host reset");
+
+        // then the sweep, on a link that all resets have left idle
+        if (sweep) begin
+            reset_all();
+            start_timeline(0);
+            sweep_host_reset();
+        end
         pass();
+    endtask
+
+    // A host reset in each sixteenth of a host cycle from the edge that samples
+    // a write's last byte, over five host cycles, so that it meets the packet at
+    // every point of the configuration crossing. The write is executed or
+    // dropped, and its answer may be lost with the FIFO, but no other answer may
+    // come and the register must agree with the answer.
+    localparam int SWEEP_STEPS = 16;
+    localparam int SWEEP_OFFSETS = 80;
+    localparam real SWEEP_CORE_PHASE = 3.75;
+
+    // time since the last core_clk rising edge
+    function automatic real core_phase(input realtime when);
+        realtime phase;
+        phase = when - 3.1;
+        return phase - core_period * $floor(phase / core_period);
+    endfunction
+
+    function automatic bit sweep_phase_at(input realtime when);
+        return core_phase(when) >= SWEEP_CORE_PHASE && core_phase(when) < SWEEP_CORE_PHASE + 0.1;
+    endfunction
+
+    task automatic sweep_host_reset();
+        logic [31:0] held;
+        logic [31:0] value;
+        int          answered_before;
+        int          answered_after;
+        int          executed_silently;
+        int          dropped;
+        int          failed_offsets [$];
+        string       listed;
+        run_deadline = $realtime + SWEEP_OFFSETS * 20000.0 + 1.0e6;
+        answered_before = 0;
+        answered_after = 0;
+        executed_silently = 0;
+        dropped = 0;
+        read_register(DET_THRESHOLD, held);
+
+        for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+            int          id;
+            int          failures_before;
+            logic [31:0] written;
+            logic [31:0] next;
+            realtime     start;
+            realtime     sampled;
+            realtime     fall;
+            realtime     released;
+            bit          early;
+            failures_before = failures;
+            written = 32'h00001000 + (offset << 16);
+            next = 32'h00004000 + (offset << 16);
+
+            // The write starts in a host cycle whose last byte is sampled at the
+            // same core clock phase each time, so that the offset alone moves the
+            // reset against the crossing. 8.68 ns and 40 ns repeat every 217 host cycles.
+            wait_quiet();
+            @(posedge host_clk);
+            for (int cycle = 0; cycle < 250 && !sweep_phase_at($realtime + 6 * HOST_PERIOD); cycle++)
+                @(posedge host_clk);
+
+            // write with eight credits held, one byte a cycle
+            start = $realtime;
+            request('{WRITE, DET_THRESHOLD, written[31:24], written[23:16], written[15:8], written[7:0]},
+                    header_of(4'h0, WRITE, DET_THRESHOLD), written, 32'hFFFFFFFF, 1'b1, id);
+            while (u_host.send_queue.size() != 0) @(posedge host_clk);
+            sampled = $realtime;
+            if (sampled - start > 6 * HOST_PERIOD + 1.0) fail("the swept write did not go out one byte a cycle");
+
+            // host reset at the offset, low for 330 to 390 ns
+            #(offset * HOST_PERIOD / SWEEP_STEPS);
+            drain_items();
+            early = answer_data.exists(id);
+            fall = $realtime;
+            host_rst_n = 1'b0;
+            forgive_pending(1'b1);
+            clear_of_edges(fall + HOST_RESET_NS + $urandom_range(55, 0));
+            host_rst_n = 1'b1;
+            released = $realtime;
+            sent_at_host_reset = u_host.bytes_sent;
+            check_fresh_credits();
+
+            // the old value only if the write got no answer
+            read_register(DET_THRESHOLD, value);
+            if (value !== held && value !== written)
+                fail($sformatf("DET_THRESHOLD reads %08h after a host reset at %0d/%0d, neither %08h nor %08h", value,
+                               offset, SWEEP_STEPS, held, written));
+            else if (answer_data.exists(id) && value !== written)
+                fail($sformatf("write of %08h answered, but DET_THRESHOLD reads %08h after a host reset at %0d/%0d",
+                               written, value, offset, SWEEP_STEPS));
+            if (early) answered_before++;
+            else if (answer_data.exists(id)) answered_after++;
+            else if (value === written) executed_silently++;
+            else dropped++;
+            if (trace)
+                note($sformatf("reset at %0d/%0d: core phase %0.2f ns, low %0.2f ns, answered %0b, DET_THRESHOLD %08h",
+                               offset, SWEEP_STEPS, core_phase(sampled), released - fall, answer_data.exists(id), value));
+
+            // the link and the register work on
+            write_register(DET_THRESHOLD, next, next);
+            expect_register(DET_THRESHOLD, next, "DET_THRESHOLD written after the host reset");
+            held = next;
+            if (failures != failures_before) failed_offsets.push_back(offset);
+        end
+
+        note($sformatf("%0d swept writes answered before the reset, %0d after it, %0d executed unanswered, %0d dropped",
+                       answered_before, answered_after, executed_silently, dropped));
+        if (failed_offsets.size() != 0) begin
+            listed = "";
+            foreach (failed_offsets[i]) listed = {listed, $sformatf(" %0d", failed_offsets[i])};
+            note($sformatf("%0d of %0d offsets failed, in sixteenths of a host cycle:%s", failed_offsets.size(),
+                           SWEEP_OFFSETS, listed));
+        end
+        if (answered_after == 0 || dropped == 0) fail("the sweep did not straddle the configuration crossing");
     endtask
 
     task automatic run_all_resets();
@@ -1247,7 +1373,8 @@ module kinsale_tb;
             "registers": run_registers();
             "core_reset": run_core_reset();
             "adc_reset": run_adc_reset();
-            "host_reset": run_host_reset();
+            "host_reset": run_host_reset(1'b0);
+            "host_reset_sweep": run_host_reset(1'b1);
             "all_resets": run_all_resets();
             "fifo_full": run_fifo_full();
             "worst": run_worst();
