@@ -137,7 +137,10 @@ A second review of the revised plan worked five more cases through it.
      - The running side of each crossing is cleared synchronously while its
        synchronized reset flag is high. The receiving side holds each entry
        four cycles and drops it if the flag rises, and the core waits 16
-       cycles after its own reset before it reads a crossing.
+       cycles after its own reset before it reads a crossing. Storage that
+       the other domain reads in place has no reset, so a host reset cannot
+       change a configuration entry that the core takes in the cycles before
+       its flag rises.
      - core_reset, adc_reset, host_reset, all_resets (all three resets
        swept over each core cycle of a configuration write and its answer),
        host_reset_sweep (a host reset alone in each sixteenth of a host

@@ -674,9 +674,12 @@ reset. The flags are ``host_in_reset_core``, ``adc_in_reset_core`` and
 other domain and is cleared by the reset of the domain it sits in.
 
 A reset of either domain empties every crossing between them. The side in
-reset is cleared asynchronously. The side that keeps running is cleared
-synchronously, in each cycle in which its flag is high, and not by the
-other domain's reset directly. If the running side were cleared
+reset clears its pointers asynchronously. The side that keeps running is
+cleared synchronously, in each cycle in which its flag is high, and not by
+the other domain's reset directly. Storage that the other side reads in
+place has no reset (the four entries of the configuration crossing and the
+message FIFO's SRAM), so the pointers alone decide which words are valid,
+and a reset never changes a word while the running side takes it. If the running side were cleared
 asynchronously, the reset would reach its two pointers at slightly
 different times. For example, with the configuration FIFO empty and both
 pointers at 5, a reset of the host domain alone clears the core side's
