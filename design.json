@@ -85,6 +85,7 @@
       "+test=idle",
       "+test=registers",
       "+test=core_reset",
+      "+test=core_reset_cancel",
       "+test=adc_reset",
       "+test=host_reset_sweep",
       "+test=all_resets +seed=3",

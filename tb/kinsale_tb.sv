@@ -951,6 +951,91 @@ module kinsale_tb;
         pass();
     endtask
 
+    // core reset alone in the first group's cancel sweep, early, midway and late in the sweep
+    task automatic run_core_reset_cancel();
+        int      resets;
+        int      despread;
+        int      message_delay;
+        int      first_start;
+        int      last_start;
+        int      pairs;
+        int      reset_cycle [3];
+        realtime low_time [3];
+        realtime groups_at;
+        realtime fall;
+        int      message_cycle;
+        load_case("short");
+        resets = 3;
+        low_time = '{100.0, 250.0, 400.0};
+        run_deadline = (2 * resets + 5) * STEP * ADC_PERIOD + 2.0e6;
+
+        // span of the first group of step 0, rounded outwards to word pairs
+        if (expected.size() == 0 || step_of(expected[0]) != 0) fail("the case has no message in step 0");
+        first_start = STEP;
+        last_start = 0;
+        for (int i = 0; i < group_end(0); i++) begin
+            if (int'(expected[i][107:96]) < first_start) first_start = int'(expected[i][107:96]);
+            if (int'(expected[i][107:96]) > last_start) last_start = int'(expected[i][107:96]);
+        end
+        pairs = (last_start + 2560 + 3) / 4 - first_start / 4;
+
+        // The sweep follows a despread of about 700 cycles (specification, Window, steps and rounds), so the
+        // resets are placed by that budget and checked against the sweep seen at the ports after the last reset.
+        despread = 700;
+        message_delay = 100;
+        foreach (reset_cycle[i]) reset_cycle[i] = despread + pairs * (2 * i + 1) / (2 * resets);
+        note($sformatf("first group: starts %0d to %0d, %0d pairs; resets %0d, %0d and %0d cycles after N = %0d",
+                       first_start, last_start, pairs, reset_cycle[0], reset_cycle[1], reset_cycle[2], GROUPS_FROM));
+        power_up(1'b0);
+        start_timeline(2);
+        configure_receiver(case_control);
+
+        // resets in the sweep, each at another phase of the core clock, then the receiver enabled again
+        for (int i = 0; i < resets; i++) begin
+            wait_samples(GROUPS_FROM);
+            groups_at = $realtime;
+            clear_of_edges(groups_at + (reset_cycle[i] + 0.3 * i) * core_period);
+            drain_items();
+            if (expect_position != 0 || u_host.item_count != 0 || u_host.word_bytes != 0)
+                fail("a message of the first group left before the reset in its sweep");
+            fall = $realtime;
+            core_rst_n = 1'b0;
+            u_adc.restart();
+            start_timeline(2);
+            forgive_pending(1'b0);
+            clear_of_edges(fall + low_time[i]);
+            core_rst_n = 1'b1;
+            expect_register(CONTROL, CONTROL_RESET, "CONTROL after the core reset in the sweep");
+            configure_receiver(case_control);
+            if (u_adc.index >= DETECTION_FROM) fail("the receiver was enabled too late after the core reset");
+        end
+
+        // The messages leave only when the sweep is done, and the first byte follows its end within
+        // message_delay cycles (hand-off, FIFO write, pointer crossing; about 35 in a zero-delay simulation).
+        // So the sweep ended after message_cycle - message_delay and began before message_cycle - pairs.
+        wait_samples(GROUPS_FROM);
+        groups_at = $realtime;
+        while (expect_position == 0 && u_host.item_count == 0 && u_host.word_bytes == 0) begin
+            @(posedge host_clk);
+            #31;
+            if (u_adc.index > STEP + STEP) begin
+                fail("no message of the first group");
+                break;
+            end
+        end
+        message_cycle = int'(($realtime - groups_at) / core_period);
+        note($sformatf("first message byte %0d cycles after N = %0d", message_cycle, GROUPS_FROM));
+        foreach (reset_cycle[i]) begin
+            if (reset_cycle[i] < message_cycle - pairs || reset_cycle[i] > message_cycle - message_delay)
+                fail($sformatf("reset %0d cycles after N = %0d, outside the sweep of cycles %0d to %0d", reset_cycle[i],
+                               GROUPS_FROM, message_cycle - pairs, message_cycle - message_delay));
+        end
+
+        // decoding and round-2 cancelling after the resets
+        check_counters(2, expected.size(), 0, -1);
+        pass();
+    endtask
+
     task automatic run_adc_reset();
         realtime     fall;
         logic [31:0] value;
@@ -1372,6 +1457,7 @@ module kinsale_tb;
             "idle": run_idle();
             "registers": run_registers();
             "core_reset": run_core_reset();
+            "core_reset_cancel": run_core_reset_cancel();
             "adc_reset": run_adc_reset();
             "host_reset": run_host_reset(1'b0);
             "host_reset_sweep": run_host_reset(1'b1);
