@@ -84,7 +84,6 @@
       "+test=quarter",
       "+test=idle",
       "+test=registers",
-      "+test=core_reset",
       "+test=core_reset_cancel",
       "+test=adc_reset",
       "+test=host_reset_sweep",

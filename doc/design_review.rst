@@ -9,7 +9,8 @@ has its fix in the design and the bench run or flow check that covers it.
 The bench runs are named as in the testbench (workload, quarter, idle,
 registers, core_reset, adc_reset, host_reset, all_resets, fifo_full, worst,
 bist, review). The bench runs host_reset as host_reset_sweep, which then
-sweeps a host reset over a configuration write.
+sweeps a host reset over a configuration write, and core_reset as
+core_reset_cancel, which then resets the core inside a cancel sweep.
 
 .. list-table:: Findings of the first review
    :header-rows: 1

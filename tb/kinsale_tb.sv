@@ -905,7 +905,7 @@ module kinsale_tb;
         end
     endtask
 
-    task automatic run_core_reset();
+    task automatic run_core_reset(input bit cancel);
         realtime     fall;
         int          early;
         int          during_read;
@@ -948,11 +948,14 @@ module kinsale_tb;
         if (answer_serial[during_read] > answer_serial[after_write]) fail("answers out of order after the core reset");
         if (u_adc.index >= DETECTION_FROM) fail("the receiver was enabled too late after the core reset");
         check_counters(1, expected.size(), 0, -1);
+
+        // then three core resets in a cancel sweep, from a fresh step 0
+        if (cancel) cancel_core_reset();
         pass();
     endtask
 
     // core reset alone in the first group's cancel sweep, early, midway and late in the sweep
-    task automatic run_core_reset_cancel();
+    task automatic cancel_core_reset();
         int      resets;
         int      despread;
         int      message_delay;
@@ -967,7 +970,7 @@ module kinsale_tb;
         load_case("short");
         resets = 3;
         low_time = '{100.0, 250.0, 400.0};
-        run_deadline = (2 * resets + 5) * STEP * ADC_PERIOD + 2.0e6;
+        run_deadline = $realtime + (2 * resets + 5) * STEP * ADC_PERIOD + 2.0e6;
 
         // span of the first group of step 0, rounded outwards to word pairs
         if (expected.size() == 0 || step_of(expected[0]) != 0) fail("the case has no message in step 0");
@@ -986,7 +989,7 @@ module kinsale_tb;
         foreach (reset_cycle[i]) reset_cycle[i] = despread + pairs * (2 * i + 1) / (2 * resets);
         note($sformatf("first group: starts %0d to %0d, %0d pairs; resets %0d, %0d and %0d cycles after N = %0d",
                        first_start, last_start, pairs, reset_cycle[0], reset_cycle[1], reset_cycle[2], GROUPS_FROM));
-        power_up(1'b0);
+        reset_all();
         start_timeline(2);
         configure_receiver(case_control);
 
@@ -1033,7 +1036,6 @@ module kinsale_tb;
 
         // decoding and round-2 cancelling after the resets
         check_counters(2, expected.size(), 0, -1);
-        pass();
     endtask
 
     task automatic run_adc_reset();
@@ -1456,8 +1458,8 @@ module kinsale_tb;
             "quarter": run_load("quarter", 1'b0);
             "idle": run_idle();
             "registers": run_registers();
-            "core_reset": run_core_reset();
-            "core_reset_cancel": run_core_reset_cancel();
+            "core_reset": run_core_reset(1'b0);
+            "core_reset_cancel": run_core_reset(1'b1);
             "adc_reset": run_adc_reset();
             "host_reset": run_host_reset(1'b0);
             "host_reset_sweep": run_host_reset(1'b1);
