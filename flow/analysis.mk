@@ -67,11 +67,12 @@ FINAL_POWER_ENV  := POWER_NETLIST=$(FINAL_NETLIST) POWER_TAG=final POWER_ROOT=$(
 $(FINAL_POWER_DIR)/sim/obj/power_sim: $(FINAL_NETLIST) $(POWER_SIM)
 	$(FINAL_POWER_ENV) scripts/power/run_activity.sh build
 
+# The three runs are independent, so make -j takes them side by side.
 $(FINAL_POWER_DIR)/idle/window.txt: $(FINAL_POWER_DIR)/sim/obj/power_sim
 	$(FINAL_POWER_ENV) scripts/power/run_activity.sh run idle $(POWER_PLUSARGS)
-$(FINAL_POWER_DIR)/quarter/window.txt: $(FINAL_POWER_DIR)/sim/obj/power_sim | $(FINAL_POWER_DIR)/idle/window.txt
+$(FINAL_POWER_DIR)/quarter/window.txt: $(FINAL_POWER_DIR)/sim/obj/power_sim
 	$(FINAL_POWER_ENV) scripts/power/run_activity.sh run quarter $(POWER_PLUSARGS)
-$(FINAL_POWER_DIR)/workload/window.txt: $(FINAL_POWER_DIR)/sim/obj/power_sim | $(FINAL_POWER_DIR)/quarter/window.txt
+$(FINAL_POWER_DIR)/workload/window.txt: $(FINAL_POWER_DIR)/sim/obj/power_sim
 	$(FINAL_POWER_ENV) scripts/power/run_activity.sh run workload $(POWER_PLUSARGS)
 
 power-final-sim: $(foreach run,$(POWER_RUNS),$(FINAL_POWER_DIR)/$(run)/window.txt)

@@ -10,18 +10,25 @@ GATESIM         := GATESIM_BUILD=$(GATESIM_BUILD) GATESIM_JOBS=$(GATESIM_JOBS) s
 
 .PHONY: gatesim-models scan-flush reset-x bist-final gatesim scan-flush-bad reset-x-bad bist-fault gatesim-bad
 
-gatesim-models:
-	$(GATESIM) models
+# The kit's models are built once per folder, so that checks running side by
+# side read them while none rewrites them.
+GATESIM_MODELS := $(GATESIM_BUILD)/models/built.txt
 
-scan-flush: gatesim-models
+$(GATESIM_MODELS):
+	$(GATESIM) models
+	@date > $@
+
+gatesim-models: $(GATESIM_MODELS)
+
+scan-flush: $(GATESIM_MODELS)
 	$(GATESIM) scan $(GATESIM_NETLIST) $(GATESIM_BUILD)/scan/$(GATESIM_TAG)
 
 # synthesized netlist first, then the final one
-reset-x: gatesim-models
+reset-x: $(GATESIM_MODELS)
 	$(GATESIM) reset $(GATESIM_SYNTH) $(GATESIM_BUILD)/reset/synth
 	$(GATESIM) reset $(GATESIM_NETLIST) $(GATESIM_BUILD)/reset/$(GATESIM_TAG)
 
-bist-final: gatesim-models
+bist-final: $(GATESIM_MODELS)
 	$(GATESIM) bist $(GATESIM_NETLIST) $(GATESIM_BUILD)/bist/$(GATESIM_TAG)
 
 gatesim: scan-flush reset-x bist-final
@@ -33,17 +40,17 @@ expect_failure = \
 	grep -q $(4) $(2) || { echo "FAIL: $(3) failed for another reason, see $(2)"; tail -5 $(2); exit 1; }; \
 	grep -h -m3 $(4) $(2); echo "PASS: $(3) fails on its bad input"
 
-scan-flush-bad: gatesim-models
+scan-flush-bad: $(GATESIM_MODELS)
 	@mkdir -p $(GATESIM_BUILD)/bad/scan
 	@$(call expect_failure,$(GATESIM) bad-scan $(GATESIM_NETLIST) $(GATESIM_BUILD)/bad/scan,\
 	    $(GATESIM_BUILD)/bad/scan/run.log,scan-flush,'^SCAN FAIL chain 5')
 
-reset-x-bad: gatesim-models
+reset-x-bad: $(GATESIM_MODELS)
 	@mkdir -p $(GATESIM_BUILD)/bad/reset
 	@$(call expect_failure,$(GATESIM) bad-reset $(GATESIM_NETLIST) $(GATESIM_BUILD)/bad/reset bist_done,\
 	    $(GATESIM_BUILD)/bad/reset/run.log,reset-x,'^RESETX FAIL .*bist_done = x')
 
-bist-fault: gatesim-models
+bist-fault: $(GATESIM_MODELS)
 	@mkdir -p $(GATESIM_BUILD)/bad/bist
 	@$(call expect_failure,$(GATESIM) bist $(GATESIM_NETLIST) $(GATESIM_BUILD)/bad/bist 'u_core/u_bank_array/g_bank[5].u_bank/u_macro',\
 	    $(GATESIM_BUILD)/bad/bist/run.log,bist-final,'during the test of bank5')

@@ -29,7 +29,7 @@ checks=(
 
 run_check() {
     local target=$1
-    make --no-print-directory "$target" ANALYSIS="$folder" ANALYSIS_THREADS="$threads" \
+    make --no-print-directory -j 3 "$target" ANALYSIS="$folder" ANALYSIS_THREADS="$threads" \
         GATESIM_BUILD="$folder/gls" GATESIM_JOBS="$threads" > "$folder/$target.log" 2>&1
     echo $? > "$folder/$target.status"
 }
