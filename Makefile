@@ -236,9 +236,11 @@ ci-flow: ci-checks check-floorplan
 early: $(call stage_db,place)
 	signoff run signoff/kinsale.toml --early $(call stage_db,place)
 
-# The sign-off command, then the project's own checks on the same database.
-# Either failing fails the target, and an own check's miss passes only with
-# its row in signoff/pending (scripts/own_checks.sh).
+# The sign-off command, then the project's own checks on the same database:
+# they run again unless build/kinsale/own_checks holds a complete run on the
+# same inputs, and are judged in either case. Either failing fails the target,
+# and an own check's miss passes only with its row in signoff/pending
+# (scripts/own_checks.sh).
 OWN_CHECKS_DIR     ?= $(BUILD)/own_checks
 OWN_CHECK_THREADS  ?= 2
 

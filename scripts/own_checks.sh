@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # The project's own checks on the final database, after the sign-off command
 #
-#   scripts/own_checks.sh run FOLDER      run every check into FOLDER, then judge it
+#   scripts/own_checks.sh run FOLDER      bring the checks in FOLDER up to date, then judge them
 #   scripts/own_checks.sh judge FOLDER    judge the logs and exit codes in FOLDER
 #
-# A check that fails is accepted only where signoff/pending has a row for it
-# and every FAIL line of its log names that row's item. PENDING overrides the
-# pending file.
+# run keeps a complete earlier run whose inputs (the final database, netlists
+# and SPEF, and the scripts, constraints and bench they use) hash as now, and
+# otherwise runs every check again into an emptied FOLDER. A check that fails
+# is accepted only where signoff/pending has a row for it and every FAIL line
+# of its log names that row's item. PENDING overrides the pending file.
 set -uo pipefail
 
 command=${1:?usage: own_checks.sh run|judge FOLDER}
@@ -34,7 +36,22 @@ run_check() {
     echo $? > "$folder/$target.status"
 }
 
+# what the checks read, hashed by content
+inputs_hash() {
+    local build=${BUILD:-build/kinsale}
+    local files=("$build"/final/*.odb "$build"/final/*.v "$build"/final/*.spef "$build"/synth/*.v)
+    files+=($(git ls-files scripts constraints tb design.json flow/settings.tcl flow/config.mk \
+        flow/analysis.mk flow/checks.mk flow/power.mk))
+    sha256sum "${files[@]}" | sha256sum | cut -d' ' -f1
+}
+
 run_all() {
+    local hash
+    hash=$(inputs_hash) || { echo "own-checks: FAIL inputs missing"; return 1; }
+    if [[ -f $folder/complete.txt && $(< "$folder/complete.txt") == "$hash" ]]; then
+        echo "own-checks: results in $folder were made on the same inputs ($(stat -c %y "$folder/complete.txt" | cut -c1-16)), not run again"
+        return 0
+    fi
     rm -rf "$folder"
     mkdir -p "$folder"
 
@@ -51,6 +68,13 @@ run_all() {
         run_check "$target" &
     done
     wait
+
+    # the inputs must not have changed while the checks read them
+    if [[ $(inputs_hash) == "$hash" ]]; then
+        echo "$hash" > "$folder/complete.txt"
+    else
+        echo "own-checks: the inputs changed during the run, so it is not kept"
+    fi
 }
 
 judge() {
@@ -94,7 +118,7 @@ judge() {
 }
 
 case $command in
-    run)   run_all; judge ;;
+    run)   run_all || exit 1; judge ;;
     judge) judge ;;
     *)     echo "usage: own_checks.sh run|judge FOLDER" >&2; exit 2 ;;
 esac
