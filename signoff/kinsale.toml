@@ -82,8 +82,8 @@ reason = "each synchronized reset reaches the other domains only through the syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_adc_capture.req_toggle_reg", "u_core.u_host_link.u_config_fifo.rd_gray[*]_reg", "u_core.u_host_link.u_config_fifo.wr_gray[*]_reg", "u_core.u_msg_fifo.rd_gray[*]_reg", "u_core.u_msg_fifo.wr_gray[*]_reg", "u_core.u_msg_fifo.wr_ptr[8]_reg"]
-reason = "the ADC sample toggle and the Gray-coded FIFO pointers, each bit through a two-stage synchronizer; synthesis merges the top Gray bit of the message FIFO's write pointer with the binary one"
+from = ["u_core.u_adc_capture.req_toggle_reg", "u_core.u_host_link.u_config_fifo.rd_gray[*]_reg", "u_core.u_host_link.u_config_fifo.wr_gray[*]_reg", "u_core.u_host_link.u_config_fifo.rd_ptr[2]_reg", "u_core.u_msg_fifo.rd_gray[*]_reg", "u_core.u_msg_fifo.wr_gray[*]_reg", "u_core.u_msg_fifo.wr_ptr[8]_reg"]
+reason = "the ADC sample toggle and the Gray-coded FIFO pointers, each bit through a two-stage synchronizer; synthesis merges the top Gray bit of a pointer with the binary one (the configuration FIFO's read pointer, the message FIFO's write pointer), which are equal"
 
 [[crossing]]
 scheme = "qualified"
