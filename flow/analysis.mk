@@ -133,9 +133,9 @@ signal-layers:
 	        grep -q '^signal_layers: FAIL' $(ANALYSIS)/signal_layers.log || echo "signal_layers: FAIL openroad stopped (status $$code)"; exit 1; \
 	    fi
 
-# The own checks' judge on made-up results: a miss without its pending row, a
-# miss that its row does not cover and a check that did not run must each fail
-# it, and a miss with its row must pass it.
+# The own checks' judge on made-up results: a miss without its pending row,
+# misses that their rows do not cover and a check that did not run must each
+# fail it, and a miss with its row must pass it.
 OWN_BAD := $(BUILD)/own_checks_bad
 OWN_PASSING := clock-report signal-layers utilization scan-flush reset-x bist-final power-bist ir-125
 OWN_RATIOS := power: FAIL standard-cell idle ratio 49.7% over 16.0%; quarter-load core ratio 81.3% over 40.0%
@@ -143,16 +143,21 @@ OWN_RATIOS := power: FAIL standard-cell idle ratio 49.7% over 16.0%; quarter-loa
 .PHONY: own-checks-bad
 own-checks-bad:
 	@rm -rf $(OWN_BAD); mkdir -p $(OWN_BAD)/results
-	@for target in $(OWN_PASSING); do echo 0 > $(OWN_BAD)/results/$$target.status; : > $(OWN_BAD)/results/$$target.log; done
+	@for target in $(OWN_PASSING); do echo 0 > $(OWN_BAD)/results/$$target.status; : > $(OWN_BAD)/results/$$target.out; done
 	@echo 1 > $(OWN_BAD)/results/power-final.status
-	@echo '$(OWN_RATIOS)' > $(OWN_BAD)/results/power-final.log
+	@echo '$(OWN_RATIOS)' > $(OWN_BAD)/results/power-final.out
 	@scripts/own_checks.sh judge $(OWN_BAD)/results > $(OWN_BAD)/covered.log || { cat $(OWN_BAD)/covered.log; echo "FAIL: a miss with its pending row failed the judge"; exit 1; }
 	@grep -v '^power_ratios' signoff/pending > $(OWN_BAD)/pending
 	@$(call expect_failure,PENDING=$(OWN_BAD)/pending scripts/own_checks.sh judge $(OWN_BAD)/results,\
 	    $(OWN_BAD)/no_row.log,own-checks without the row,'no row power_ratios')
-	@echo '$(OWN_RATIOS); idle activity comes from a failing bench run' > $(OWN_BAD)/results/power-final.log
+	@echo '$(OWN_RATIOS); idle activity comes from a failing bench run' > $(OWN_BAD)/results/power-final.out
 	@$(call expect_failure,scripts/own_checks.sh judge $(OWN_BAD)/results,\
 	    $(OWN_BAD)/uncovered.log,own-checks with a failing bench,'a failure that row power_ratios does not cover')
+	@echo '$(OWN_RATIOS)' > $(OWN_BAD)/results/power-final.out
+	@echo 2 > $(OWN_BAD)/results/clock-report.status
+	@echo 'clock: FAIL slow: insertion delay 3.612 ns over 3.500 ns at a sink; skew 1.297 ns over 0.600 ns' > $(OWN_BAD)/results/clock-report.out
+	@$(call expect_failure,scripts/own_checks.sh judge $(OWN_BAD)/results,\
+	    $(OWN_BAD)/insertion.log,own-checks with an insertion miss,'a failure that row clock_skew does not cover')
 	@rm $(OWN_BAD)/results/ir-125.status
 	@$(call expect_failure,scripts/own_checks.sh judge $(OWN_BAD)/results,\
 	    $(OWN_BAD)/not_run.log,own-checks with a check not run,'FAIL ir-125: not run')
