@@ -13,68 +13,74 @@ pads, from SystemVerilog by our own Yosys and OpenROAD Tcl flow under make.
 
 ![Routed chip](doc/layout_routed.png)
 
-The picture is the routed chip of taps-4, the last full build (made by `scripts/layout_picture.tcl` on its final database and shrunk by
+The picture is the routed chip of taps-6, the last full build (made by `scripts/layout_picture.tcl` on its final database and shrunk by
 make's recipe for `doc/layout_routed.png`): banks 0 to 3 in the west column and 4 to 7 in
 the east, facing in pairs across their channels, the message FIFO at the
 north of the spine. The placed design is in `doc/layout_placed.png`.
 
-**Status: not signed off.** taps-4 is `make signoff THREADS=12` at
-1eb9610 from an empty build folder, every stage at twelve threads. This
-commit's flow differs from it in one setting: the clock tree's leaf buffers
-are sg13g2_buf_4 instead of the tree builder's sg13g2_buf_16, which took
-0.21 mW off the idle clock network and 0.40 mW off full load in a probe at
-the tree stage (`runs/power_estimate.rst`). Its full run (taps-5) is not
-part of this commit's figures. Its clock ECO drives the clock
-cluster's gates from four buffers at the `core_clk` pad and takes delay
-buffers out of the chains that made two trees the latest, so the core
-clock now meets its insertion limit: 2.658 to 3.151 ns from the pad at the
-slow corner (2.941 to 3.434 ns from the clock's ideal edge), skew 0.494 ns.
-Its final database passes setup (+0.056 ns) and hold (+0.052 ns) in the
-flow's own timing. Its full sign-off run, signoff-34 (`make signoff`'s
-`--record -j 12` run, 03:19 to 05:13), ends in **SIGNOFF OPEN**: 28
-checks pass (DRC with the kit's rules and density, LVS, slack, clocks, IR,
-power and the rest), and routing is open only on its top-layer tool item,
-which is on the pending list.
+**Status: not signed off.** taps-6 is `make views THREADS=12` at 8631971
+from an empty build folder, and signoff-38 is `make signoff THREADS=12` on
+it at f213743, whose stage inputs are the same: the sign-off command
+(`--record -j 12`) and then the own checks on the same database. The
+sign-off command ran every check but DRC, which had not ended when the run
+was stopped at 01:49 to land (the kit's deck with its extra rules had run
+36 minutes; on taps-4 it took 6,611 s and passed). LVS, slack, clocks, IR,
+power, equivalence, gatesim, bench, coverage, mutants and the rest pass. Three
+checks do not: crossings failed on the configuration FIFO's top
+read-pointer bit, which synthesis merged with its Gray bit ahead of the
+synchronizer (listed since, and passing on the same database in
+signoff-39); electrical fails on four SRAM BIST address pins at the typical
+and fast corners; routing is open on its tool item. The own checks ran on
+the same database by `make own-checks` (00:15 to 01:30), whose results
+`make signoff` keeps while their inputs hash the same: the slow-corner
+clock skew fails (1.297 ns, from one register alone on a bank-column tap),
+utilization and the power ratios miss on their pending rows, and the rest
+pass. So `make signoff` did not complete on taps-6, and taps-6 has no
+verdict.
 
-The power ratios and utilization still miss (figures below).
-
-**RTL freeze** was declared at commit 5d1f206. One change since, with its
-reason in the commit: 34f0e67 (`mbist` leaves a cycle without access after
-each operation, since a bank's BIST run took 101.3% to 106.7% of full-load
-power on clean-3).
+**RTL freeze** was declared at commit 5d1f206. Two changes since, each with
+its reason in its commit: 34f0e67 (`mbist` leaves a cycle without access
+after each operation, since a bank's BIST run took 101.3% to 106.7% of
+full-load power on clean-3) and 8631971 (the configuration crossing's
+entries have no reset, since a host reset in the cycles before its flag
+reached the core let the core execute a cleared word, and the write-back
+assertions are disabled during a core reset).
 
 ## Targets
 
 Figures come from the run named beside them (runs are listed in
-`runs/README.rst`). taps-4 is the build of 1eb9610's flow from an
-empty build folder, and signoff-34 its full sign-off run (`make signoff`,
-recorded in `runs/signoff.csv`); taps-3 is the build before it. The bench,
-coverage and mutant figures are from signoff-34 and from the current
-commit in CI.
+`runs/README.rst`). taps-6 is the build of 8631971 from an empty build
+folder, and signoff-38 its `make signoff` run, stopped in DRC, so its
+figures are the checks' own lines in `runs/README.rst` and not a record in
+`runs/signoff.csv` (which still holds signoff-34's); the own-check figures
+come from `make own-checks` on the same database;
+taps-5 and taps-4 are the builds before it. The bench, coverage and mutant
+figures are from signoff-38 and from the current commit in CI.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 16 packets per 4,096-sample step, sustained | 16 (lowest over 5 measured steps); the bench check passes in signoff-34 | signoff-32, run test=workload; signoff-34 |
-| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | +0.056 ns in func and mbist at the slow corner, passes (57 of 57 items); the same in the flow's final stage (the sorter's `entry_power_q[6]`); taps-3 +0.036 ns | signoff-34, taps-4, signoff-32 |
-| timing, hold | 50 ps uncertainty, every corner and mode | +0.016 ns in scan_shift at the fast corner (configuration FIFO read pointer to its synchronizer), passes in every mode and corner; +0.052 ns in func in the flow's final stage (bank 6 `A_DIN[56]`); taps-3 +0.044 ns | signoff-34, taps-4, signoff-32 |
-| port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | from the clock pad's edge; sign-off's sdc check passes | signoff-34 |
-| electrical | Liberty slew, capacitance, fanout 8 | passes at every corner and mode | signoff-34 |
-| clock-pin slew | 150 ps at the typical corner | sign-off's clocks check passes (21 of 21 items); taps-3 74.87 ps at most (a detector history register clock pin) | signoff-34, signoff-32 |
-| clock insertion delay | at most 3.5 ns from the pad | slow 2.658 to 3.151 ns from the pad pin (2.941 to 3.434 ns from the clock's ideal edge), fast 1.147 to 1.389 ns (1.263 to 1.505), extracted (`make clock-report`), passes; taps-3 3.234 to 3.801 ns from the ideal edge (fails) | taps-4, taps-3 |
-| clock skew | at most 0.6 ns | 0.494 ns slow, 0.242 ns fast, passes; taps-3 0.567 and 0.265 ns | taps-4, taps-3 |
-| modes | func, scan_shift, mbist | an SDC each, all three timed by sign-off | signoff-34 |
-| die | rectangular, aspect within 1.2:1, 68 pads | 2,935.68 x 2,831.22 um, aspect 1.04, 68 pads | clean-4 |
-| core utilization | 53% | 59.6% cells and SRAMs over the core (fails), 46.2% cells outside the SRAM keep-outs (`make utilization`); 53.0% at the floorplan (cells after scan and SRAMs); 59.6% in taps-3 | taps-4, taps-3 |
-| routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | no signal or clock wire above Metal5 (`make signal-layers`); the ports are the 68 bond pads on TopMetal2 | taps-4 |
-| core supply pads | six VDD and six VSS over all edges | 6 and 6 | clean-4 |
-| static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | `make ir-125` at 1.25 times (18.391 mW): VDD 0.288%, VSS 0.228%, passes; sign-off's ir check passes at full load | taps-4, signoff-34 |
-| idle power | standard cells within 16% of full load | 49.3% on the final netlist, extracted (`make power-final`: 5.023 of 10.187 mW, the clock network 2.562 mW at idle), fails; 50.1% in taps-3 | taps-4, taps-3 |
-| quarter-load power | core with SRAMs within 40% of full load | 81.8% on the final netlist, extracted (11.923 of 14.578 mW, core with SRAMs), fails; 82.0% in taps-3 | taps-4, taps-3 |
-| BIST power | each BIST run below full-load power | banks 73.4% to 76.3% of full load (14.578 mW), FIFO 44.9% at each port (`make power-bist`), passes; BIST passes on the final netlist (`make bist-final`) | taps-4 |
-| DRC and LVS | clean | DRC passes (the kit's rules and density, 0 violations; 781 markers inside the kit's pad cells not counted), LVS passes | signoff-34 |
-| cells | about 32,000 (ceiling 64,000) | 61,008 after synthesis without ABC's buffers, with `LANES` = 4 (`make cell-count` on taps-4; sign-off counts 63,234 in signoff-34); 81,912 after the ECO stages in taps-4, 81,991 in taps-3 | taps-4, signoff-34, taps-3 |
-| coverage | 90% of lines and branches | lines 98.96%, branches 96.43%; the coverage check passes in signoff-34 | signoff-32, signoff-34, CI |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20; survivors in `runs/mutants.rst`; the mutants check passes in signoff-34 | signoff-32, signoff-34, CI |
+| throughput | 16 packets per 4,096-sample step, sustained | 16 (lowest over 5 measured steps); the bench check passes (12 runs) | signoff-32, run test=workload; signoff-38 |
+| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | +0.039 ns in func and mbist at the slow corner (the detector's `group_i_q[31]`), passes (57 of 57 items); the same in the flow's final stage; +0.039 ns in the flow's final stage (the detector's `group_i_q[31]`) | signoff-38, taps-6 |
+| timing, hold | 50 ps uncertainty, every corner and mode | +0.024 ns in scan_shift at the fast corner (the ADC pad register to `adc_capture`'s capture register), passes in every mode and corner; +0.050 ns in func in the flow's final stage | signoff-38, taps-6 |
+| port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | from the clock pad's edge; sign-off's sdc check passes | signoff-38 |
+| electrical | Liberty slew, capacitance, fanout 8 | fails at the typical and fast corners in every mode: 4 SRAM BIST address pins over the kit's slew limit (worst bank 6 `A_BIST_ADDR[5]`, 0.4917 ns against 0.476 ns typical, 0.4115 ns against 0.38 ns fast); passes at the slow corner; passed on taps-5 | signoff-38, signoff-36 |
+| clock-pin slew | 150 ps at the typical corner | sign-off's clocks check passes (21 of 21 items) | signoff-38 |
+| clock insertion delay | at most 3.5 ns from the pad | slow 2.001 to 3.298 ns from the pad pin (2.284 to 3.581 ns from the clock's ideal edge), fast 0.852 to 1.422 ns, extracted (`make clock-report`), passes | taps-6, signoff-38 |
+| clock skew | at most 0.6 ns | 1.297 ns slow (fails; one register at 2.001 ns, the other 9,702 sinks within 0.542 ns), 0.570 ns fast; taps-5 0.493 and 0.242 ns | taps-6, signoff-38, taps-5 |
+| modes | func, scan_shift, mbist | an SDC each, all three timed by sign-off | signoff-38 |
+| clock-domain crossings | every crossing synchronized or listed with its reason | signoff-38 fails on one crossing with no entry, the configuration FIFO's top read-pointer bit, which synthesis merged with its Gray bit ahead of the synchronizer; listed with the Gray bits since, and the check passes on the same database (12 of 12 items) | signoff-38, signoff-39 |
+| die | rectangular, aspect within 1.2:1, 68 pads | 2,936.16 x 2,831.22 um, aspect 1.04, 68 pads | taps-6 |
+| core utilization | 53% | 58.6% cells and SRAMs over the core (fails), 44.6% cells outside the SRAM keep-outs (`make utilization`); 58.7% in taps-5, 59.6% in taps-4 | taps-6, signoff-38 |
+| routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | no signal or clock wire above Metal5 (`make signal-layers`); the ports are the 68 bond pads on TopMetal2 | taps-6, signoff-38 |
+| core supply pads | six VDD and six VSS over all edges | 6 and 6 | taps-6 |
+| static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | `make ir-125` at 1.25 times (17.980 mW): VDD 0.325%, VSS 0.196%, passes; sign-off's ir check passes at full load | taps-6, signoff-38 |
+| idle power | standard cells within 16% of full load | 49.7% on the final netlist, extracted (`make power-final`: 4.901 of 9.859 mW, the clock network 2.465 mW at idle), fails; 49.7% in taps-5, 49.3% in taps-4 | taps-6, signoff-38 |
+| quarter-load power | core with SRAMs within 40% of full load | 81.6% on the final netlist, extracted (11.632 of 14.249 mW, core with SRAMs), fails; 81.3% in taps-5, 81.8% in taps-4 | taps-6, signoff-38 |
+| BIST power | each BIST run below full-load power | banks 75.6% to 78.5% of full load (14.249 mW), FIFO 46.3% at each port (`make power-bist`), passes; BIST passes on the final netlist (`make bist-final`) | taps-6, signoff-38 |
+| DRC and LVS | clean | LVS passes (24 of 24 items); DRC not finished, since the run was stopped at landing after 36 minutes of the kit's deck with its extra rules, so taps-6 has no DRC result (taps-4 passed in signoff-34) | signoff-38 |
+| cells | about 32,000 (ceiling 64,000) | 61,165 after synthesis without ABC's buffers, with `LANES` = 4 (`make cell-count`); sign-off's size check passes; 82,084 after the ECO stages | signoff-38, taps-6 |
+| coverage | 90% of lines and branches | the coverage check passes | signoff-38, CI |
+| mutants | 26 of 30, 14 of 20 in control logic | the mutants check passes; survivors in `runs/mutants.rst` | signoff-38, CI |
 
 The planned size was corrected rather than the function cut: the detector's
 bit-true matched-filter history and the canceller's adders are far larger
@@ -83,52 +89,57 @@ than planned. The specification's size section gives the figures per unit.
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents; the reference
-model and its cases; the RTL of every unit (frozen at 5d1f206, one change
-since); the chip testbench, whose twelve runs pass; coverage and mutants;
-the constraints of the three modes, whose pad budgets sign-off accepts; the
-flow at 1eb9610 from an empty build folder through synthesis,
-placement, the clock tree with its bank-column taps, global and detailed
-routing with antenna repair and fillers, the clock ECO with its root
-buffers at the pad, the routed ECO stages, the final database, views and
-GDS with seal ring and our own fill (taps-4); in signoff-34 (taps-4) every check but the
-routing tool item: drc, lvs, slack, clocks, parasitics, antenna, grid, ir,
-power, equiv, rtl, sdc, crossings, gatesim, electrical, structure,
-placement, macros and the rest; clock
-insertion and skew at both corners, scan flush, four-state reset, BIST on
-the final netlist, BIST power, IR drop at 1.25 times full load and the
-signal layers on taps-4's final database.
+model and its cases; the RTL of every unit (frozen at 5d1f206, two changes
+since); the chip testbench, whose twelve runs pass, among them the host
+reset swept over a configuration write and the core reset inside a cancel
+sweep; coverage and mutants; the constraints of the three modes, whose pad
+budgets sign-off accepts; the flow at 8631971 from an empty build folder
+through synthesis, placement, the clock tree with its bank-column taps,
+global and detailed routing with antenna repair and fillers, the clock ECO
+with its root buffers at the pad, the routed ECO stages, the final
+database, views and GDS with seal ring and our own fill (taps-6). In
+signoff-38 on taps-6: lock, design, size, placement, structure, bench,
+antenna, coverage, equiv, parasitics, slack, corners, grid, exceptions,
+clocks, sdc, constrained, macros, gatesim, mutants, power, ir, rtl and lvs
+pass, and crossings passes with the merged bit listed (signoff-39). On
+taps-6's final database: insertion delay at both corners and skew at the
+fast corner, scan flush, four-state reset, BIST on the final netlist, BIST
+power, IR drop at 1.25 times full load and the signal layers pass.
 
-Open, each with its row in `signoff/pending`:
+Open, each with its row in `signoff/pending` unless said otherwise:
 
+- `make signoff` has not completed on taps-6: its sign-off command was
+  stopped in DRC, so taps-6 has no DRC result and no verdict (the next run,
+  not a pending row);
+- the clock skew at the slow corner, 1.297 ns against 0.6 ns, from one
+  register (bank 1's `din_q[0]`) alone on a bank-column tap with no tree
+  below it, which no balance step counted; the other 9,702 sinks are within
+  0.542 ns. The mend belongs in the tree stage;
+- sign-off's electrical check at the typical and fast corners: four SRAM
+  BIST address pins over the kit's slew limit (worst 0.4917 ns against
+  0.476 ns); the ECO passes repair slew at the slow corner alone;
 - the routing check's top layer, a tool item: it counts the bond-pad ports
-  on TopMetal2 (51 nets, unchanged on signoff 1.6d in signoff-27 and
-  signoff-29 to signoff-35), and `make signal-layers` stands in for it and
-  passes; the row covers that item alone, so an open net fails the check;
-- the power ratios, which still miss by far (49.3% and 81.8% in taps-4);
+  on TopMetal2 (51 nets, unchanged on signoff 1.6d from signoff-27 to
+  signoff-38), and `make signal-layers` stands in for it and passes; the
+  row covers that item alone, so an open net fails the check;
+- the power ratios, which still miss by far (49.7% and 81.6% in taps-6);
   `runs/power_estimate.rst` gives the causes by unit and on the final
-  netlist: at idle the clock network takes 2.562 mW and the detector 1.017
-  mW of the 5.023 mW of standard cells. Tree-stage probes of the leaf
-  buffers, of the ungated registers gathered at the clock root and of three
-  detector histories written in place moved the ratios by two points at
-  most or made them worse. By taps-4's figures a detection round costs 2.3
-  groups of standard-cell energy, and the idle target needs the
-  always-clocked part and one round together at a fifth of today's, which
-  this architecture does not give;
-- utilization above the 53% that the core was sized for (59.6%);
+  netlist. Tree-stage probes of the leaf buffers, of the ungated registers
+  gathered at the clock root and of three detector histories written in
+  place moved the ratios by two points at most or made them worse. By
+  taps-4's figures a detection round costs 2.3 groups of standard-cell
+  energy, and the idle target needs the always-clocked part and one round
+  together at a fifth of today's, which this architecture does not give;
+- utilization above the 53% that the core was sized for (58.6%);
 - a weak burst just before a step boundary that a stronger burst of the
   next step overlaps can be lost; the specification lists this under its
   known limitations.
 
-Known weaknesses: the route stage still ends with 19 violations at the
-FIFO write clock gate's pins (taps-2, and again in taps-4 from an empty
-folder), which the first ECO pass clears by routing the gate's four nets
-again once the extraction shows its scan enable open; the route stage's
-own violation rounds route only the nets named in the report, which was
-not enough there. Setup and hold pass with thin margins (sign-off: setup +0.056 ns at the slow corner, hold +0.016 ns in
-`scan_shift` at the fast corner, from the configuration FIFO's read
-pointer to its synchronizer).
-The insertion limit holds with 0.35 ns to spare from the pad pin and 0.07
-ns from the clock's ideal edge, counted without derates.
+Known weaknesses: setup and hold pass with thin margins (sign-off: setup +0.039 ns at the slow corner, hold +0.024 ns in `scan_shift` at the fast corner). The
+bench's twelve runs took 39.4 s together in one measured run, against the
+sign-off command's aim of 40 s. After a host reset, a write that the core
+executed can lose its answer with the message FIFO (12 of the 80 swept
+resets), which the interface allows.
 
 ## Using it
 
@@ -146,7 +157,9 @@ KLayout, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in
     make signoff           # the whole flow, the sign-off run (recorded in runs/signoff.csv) and the own checks
     make own-checks        # the own checks alone on the final database, into build/kinsale/own_checks
 
-The test command is `make ci`, which `.ci/run` calls. Results go to `build/`,
+`make signoff` runs the sign-off command and then the own checks
+(`scripts/own_checks.sh`) on the same final database, and fails where
+either fails outside `signoff/pending`. The test command is `make ci`, which `.ci/run` calls. Results go to `build/`,
 which each checkout may link to a cache folder. The cases in `tests/cases`
 are made by `python3 model/make_cases.py`.
 
