@@ -2,7 +2,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_db [stage_file eco3]
+read_db [stage_file eco4]
 define_corners slow fast
 foreach lib $slow_libs {
     read_liberty -corner slow $lib
