@@ -13,30 +13,25 @@ pads, from SystemVerilog by our own Yosys and OpenROAD Tcl flow under make.
 
 ![Routed chip](doc/layout_routed.png)
 
-The picture is the routed chip of taps-6, the last full build (made by `scripts/layout_picture.tcl` on its final database and shrunk by
+The picture is the routed chip of taps-6b, the last build (made by `scripts/layout_picture.tcl` on its final database and shrunk by
 make's recipe for `doc/layout_routed.png`): banks 0 to 3 in the west column and 4 to 7 in
 the east, facing in pairs across their channels, the message FIFO at the
 north of the spine. The placed design is in `doc/layout_placed.png`.
 
-**Status: not signed off.** taps-6 is `make views THREADS=12` at 8631971
-from an empty build folder, and signoff-38 is `make signoff THREADS=12` on
-it at f213743, whose stage inputs are the same: the sign-off command
-(`--record -j 12`) and then the own checks on the same database. The
-sign-off command ran every check but DRC, which had not ended when the run
-was stopped at 01:49 to land (the kit's deck with its extra rules had run
-36 minutes; on taps-4 it took 6,611 s and passed). LVS, slack, clocks, IR,
-power, equivalence, gatesim, bench, coverage, mutants and the rest pass. Three
-checks do not: crossings failed on the configuration FIFO's top
-read-pointer bit, which synthesis merged with its Gray bit ahead of the
-synchronizer (listed since, and passing on the same database in
-signoff-39); electrical fails on four SRAM BIST address pins at the typical
-and fast corners; routing is open on its tool item. The own checks ran on
-the same database by `make own-checks` (00:15 to 01:30), whose results
-`make signoff` keeps while their inputs hash the same: the slow-corner
-clock skew fails (1.297 ns, from one register alone on a bank-column tap),
-utilization and the power ratios miss on their pending rows, and the rest
-pass. So `make signoff` did not complete on taps-6, and taps-6 has no
-verdict.
+**Status: not signed off (SIGNOFF OPEN on one tool item).** taps-6 is
+`make views THREADS=12` at 8631971 from an empty build folder; taps-6b is
+the same build folder carried on at b5938f0 by the last ECO stage
+(`flow/eco4.tcl`), which delayed the one clock sink that broke the skew
+limit and buffered the four SRAM BIST address pins over the typical and
+fast slew limits. signoff-40 is `make signoff THREADS=12` on taps-6b at
+bcb6d66 (the same stage inputs): the sign-off command (`--record -j 12`)
+and then the own checks on the same database. Its verdict is SIGNOFF OPEN:
+28 checks pass, DRC, LVS, slack, electrical, crossings, clocks, IR, power,
+equivalence, gatesim, bench, coverage and mutants among them, and routing
+is open on its top-layer tool item alone. The own checks pass except
+utilization and the power ratios, which miss on their pending rows, and
+`make signoff` ended with status 0. The figures below are from signoff-40
+and taps-6b unless a row says otherwise.
 
 **RTL freeze** was declared at commit 5d1f206. Two changes since, each with
 its reason in its commit: 34f0e67 (`mbist` leaves a cycle without access
@@ -49,38 +44,37 @@ assertions are disabled during a core reset).
 ## Targets
 
 Figures come from the run named beside them (runs are listed in
-`runs/README.rst`). taps-6 is the build of 8631971 from an empty build
-folder, and signoff-38 its `make signoff` run, stopped in DRC, so its
-figures are the checks' own lines in `runs/README.rst` and not a record in
-`runs/signoff.csv` (which still holds signoff-34's); the own-check figures
-come from `make own-checks` on the same database;
-taps-5 and taps-4 are the builds before it. The bench, coverage and mutant
-figures are from signoff-38 and from the current commit in CI.
+`runs/README.rst`). taps-6b is taps-6's build folder (8631971 from an empty
+folder) carried on by the eco3_rc and eco4 stages at b5938f0, and
+signoff-40 its `make signoff` run, recorded in `runs/signoff.csv`; the
+own-check figures come from the same database. taps-6, taps-5 and taps-4
+are the builds before it. The bench, coverage and mutant figures are from
+signoff-40 and from the current commit in CI.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 16 packets per 4,096-sample step, sustained | 16 (lowest over 5 measured steps); the bench check passes (12 runs) | signoff-32, run test=workload; signoff-38 |
-| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | +0.039 ns in func and mbist at the slow corner (the detector's `group_i_q[31]`), passes (57 of 57 items); the same in the flow's final stage; +0.039 ns in the flow's final stage (the detector's `group_i_q[31]`) | signoff-38, taps-6 |
-| timing, hold | 50 ps uncertainty, every corner and mode | +0.024 ns in scan_shift at the fast corner (the ADC pad register to `adc_capture`'s capture register), passes in every mode and corner; +0.050 ns in func in the flow's final stage | signoff-38, taps-6 |
-| port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | from the clock pad's edge; sign-off's sdc check passes | signoff-38 |
-| electrical | Liberty slew, capacitance, fanout 8 | fails at the typical and fast corners in every mode: 4 SRAM BIST address pins over the kit's slew limit (worst bank 6 `A_BIST_ADDR[5]`, 0.4917 ns against 0.476 ns typical, 0.4115 ns against 0.38 ns fast); passes at the slow corner; passed on taps-5 | signoff-38, signoff-36 |
-| clock-pin slew | 150 ps at the typical corner | sign-off's clocks check passes (21 of 21 items) | signoff-38 |
-| clock insertion delay | at most 3.5 ns from the pad | slow 2.001 to 3.298 ns from the pad pin (2.284 to 3.581 ns from the clock's ideal edge), fast 0.852 to 1.422 ns, extracted (`make clock-report`), passes | taps-6, signoff-38 |
-| clock skew | at most 0.6 ns | 1.297 ns slow (fails; one register at 2.001 ns, the other 9,702 sinks within 0.542 ns), 0.570 ns fast; taps-5 0.493 and 0.242 ns | taps-6, signoff-38, taps-5 |
-| modes | func, scan_shift, mbist | an SDC each, all three timed by sign-off | signoff-38 |
-| clock-domain crossings | every crossing synchronized or listed with its reason | signoff-38 fails on one crossing with no entry, the configuration FIFO's top read-pointer bit, which synthesis merged with its Gray bit ahead of the synchronizer; listed with the Gray bits since, and the check passes on the same database (12 of 12 items) | signoff-38, signoff-39 |
-| die | rectangular, aspect within 1.2:1, 68 pads | 2,936.16 x 2,831.22 um, aspect 1.04, 68 pads | taps-6 |
-| core utilization | 53% | 58.6% cells and SRAMs over the core (fails), 44.6% cells outside the SRAM keep-outs (`make utilization`); 58.7% in taps-5, 59.6% in taps-4 | taps-6, signoff-38 |
-| routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | no signal or clock wire above Metal5 (`make signal-layers`); the ports are the 68 bond pads on TopMetal2 | taps-6, signoff-38 |
-| core supply pads | six VDD and six VSS over all edges | 6 and 6 | taps-6 |
-| static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | `make ir-125` at 1.25 times (17.980 mW): VDD 0.325%, VSS 0.196%, passes; sign-off's ir check passes at full load | taps-6, signoff-38 |
-| idle power | standard cells within 16% of full load | 49.7% on the final netlist, extracted (`make power-final`: 4.901 of 9.859 mW, the clock network 2.465 mW at idle), fails; 49.7% in taps-5, 49.3% in taps-4 | taps-6, signoff-38 |
-| quarter-load power | core with SRAMs within 40% of full load | 81.6% on the final netlist, extracted (11.632 of 14.249 mW, core with SRAMs), fails; 81.3% in taps-5, 81.8% in taps-4 | taps-6, signoff-38 |
-| BIST power | each BIST run below full-load power | banks 75.6% to 78.5% of full load (14.249 mW), FIFO 46.3% at each port (`make power-bist`), passes; BIST passes on the final netlist (`make bist-final`) | taps-6, signoff-38 |
-| DRC and LVS | clean | LVS passes (24 of 24 items); DRC not finished, since the run was stopped at landing after 36 minutes of the kit's deck with its extra rules, so taps-6 has no DRC result (taps-4 passed in signoff-34) | signoff-38 |
-| cells | about 32,000 (ceiling 64,000) | 61,165 after synthesis without ABC's buffers, with `LANES` = 4 (`make cell-count`); sign-off's size check passes; 82,084 after the ECO stages | signoff-38, taps-6 |
-| coverage | 90% of lines and branches | the coverage check passes | signoff-38, CI |
-| mutants | 26 of 30, 14 of 20 in control logic | the mutants check passes; survivors in `runs/mutants.rst` | signoff-38, CI |
+| throughput | 16 packets per 4,096-sample step, sustained | 16 (lowest over 5 measured steps); the bench check passes (12 runs) | signoff-32, run test=workload; signoff-40 |
+| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | +0.039 ns in func and mbist at the slow corner (the detector's `group_i_q[31]`), passes (57 of 57 items); +0.039 ns in the flow's final stage at the same register | signoff-40, taps-6b |
+| timing, hold | 50 ps uncertainty, every corner and mode | +0.024 ns in scan_shift at the fast corner (the ADC pad register to `adc_capture`'s capture register), passes in every mode and corner; +0.050 ns in func in the flow's final stage | signoff-40, taps-6b |
+| port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | from the clock pad's edge; sign-off's sdc check passes | signoff-40 |
+| electrical | Liberty slew, capacitance, fanout 8 | passes at every corner and mode (28 of 28 items), after the eco4 stage buffered the 4 SRAM BIST address pins that signoff-38 read over the typical and fast slew limits | signoff-40 |
+| clock-pin slew | 150 ps at the typical corner | sign-off's clocks check passes (21 of 21 items) | signoff-40 |
+| clock insertion delay | at most 3.5 ns from the pad | slow 2.756 to 3.298 ns from the pad pin (3.039 to 3.581 ns from the clock's ideal edge), fast 1.186 to 1.422 ns, extracted (`make clock-report`), passes | taps-6b, signoff-40 |
+| clock skew | at most 0.6 ns | 0.542 ns slow, 0.236 ns fast, extracted (`make clock-report`), passes; taps-6 failed at 1.297 ns slow from one register, which the eco4 stage delayed by nine buffers | taps-6b, signoff-40, taps-6 |
+| modes | func, scan_shift, mbist | an SDC each, all three timed by sign-off | signoff-40 |
+| clock-domain crossings | every crossing synchronized or listed with its reason | passes (12 of 12 items), with the configuration FIFO's top read-pointer bit, which synthesis merges with its Gray bit ahead of the synchronizer, listed with the Gray bits | signoff-40 |
+| die | rectangular, aspect within 1.2:1, 68 pads | 2,936.16 x 2,831.22 um, aspect 1.04, 68 pads | taps-6b |
+| core utilization | 53% | 58.6% cells and SRAMs over the core (fails), 44.6% cells outside the SRAM keep-outs (`make utilization`); 58.6% in taps-6, 58.7% in taps-5, 59.6% in taps-4 | taps-6b, signoff-40 |
+| routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | no signal or clock wire above Metal5 (`make signal-layers`); the ports are the 68 bond pads on TopMetal2 | taps-6b, signoff-40 |
+| core supply pads | six VDD and six VSS over all edges | 6 and 6 | taps-6b |
+| static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | `make ir-125` at 1.25 times (17.986 mW): VDD 0.325%, VSS 0.196%, passes; sign-off's ir check passes at full load | taps-6b, signoff-40 |
+| idle power | standard cells within 16% of full load | 49.7% on the final netlist, extracted (`make power-final`: 4.903 of 9.864 mW, the clock network 2.466 mW at idle), fails; 49.7% in taps-6 and taps-5, 49.3% in taps-4 | taps-6b, signoff-40 |
+| quarter-load power | core with SRAMs within 40% of full load | 81.6% on the final netlist, extracted (11.636 of 14.254 mW, core with SRAMs), fails; 81.6% in taps-6, 81.3% in taps-5, 81.8% in taps-4 | taps-6b, signoff-40 |
+| BIST power | each BIST run below full-load power | banks 75.6% to 78.4% of full load (14.254 mW), FIFO 46.2% and 46.3% at its ports (`make power-bist`), passes; BIST passes on the final netlist (`make bist-final`) | taps-6b, signoff-40 |
+| DRC and LVS | clean | DRC passes (the kit's decks with their extra rules and density, 7,962 s; 781 markers of the recommended pad exit rule inside the bond pad and I/O cell black boxes not counted) and LVS passes (24 of 24 items) | signoff-40 |
+| cells | about 32,000 (ceiling 64,000) | 61,165 after synthesis without ABC's buffers, with `LANES` = 4 (`make cell-count`); sign-off's size check passes; 82,095 after the ECO stages | signoff-40, taps-6b |
+| coverage | 90% of lines and branches | the coverage check passes | signoff-40, CI |
+| mutants | 26 of 30, 14 of 20 in control logic | the mutants check passes; survivors in `runs/mutants.rst` | signoff-40, CI |
 
 The planned size was corrected rather than the function cut: the detector's
 bit-true matched-filter history and the canceller's adders are far larger
@@ -97,32 +91,22 @@ budgets sign-off accepts; the flow at 8631971 from an empty build folder
 through synthesis, placement, the clock tree with its bank-column taps,
 global and detailed routing with antenna repair and fillers, the clock ECO
 with its root buffers at the pad, the routed ECO stages, the final
-database, views and GDS with seal ring and our own fill (taps-6). In
-signoff-38 on taps-6: lock, design, size, placement, structure, bench,
-antenna, coverage, equiv, parasitics, slack, corners, grid, exceptions,
-clocks, sdc, constrained, macros, gatesim, mutants, power, ir, rtl and lvs
-pass, and crossings passes with the merged bit listed (signoff-39). On
-taps-6's final database: insertion delay at both corners and skew at the
-fast corner, scan flush, four-state reset, BIST on the final netlist, BIST
+database, views and GDS with seal ring and our own fill (taps-6), and the
+last ECO stage on it at b5938f0 (taps-6b). In signoff-40 on taps-6b: lock,
+design, size, placement, structure, bench, antenna, grid, coverage,
+crossings, equiv, macros, parasitics, electrical, slack, corners, clocks,
+exceptions, sdc, constrained, gatesim, mutants, power, ir, rtl, lvs, drc
+and goals pass. On taps-6b's final database: insertion delay and skew at
+both corners, scan flush, four-state reset, BIST on the final netlist, BIST
 power, IR drop at 1.25 times full load and the signal layers pass.
 
-Open, each with its row in `signoff/pending` unless said otherwise:
+Open, each with its row in `signoff/pending`:
 
-- `make signoff` has not completed on taps-6: its sign-off command was
-  stopped in DRC, so taps-6 has no DRC result and no verdict (the next run,
-  not a pending row);
-- the clock skew at the slow corner, 1.297 ns against 0.6 ns, from one
-  register (bank 1's `din_q[0]`) alone on a bank-column tap with no tree
-  below it, which no balance step counted; the other 9,702 sinks are within
-  0.542 ns. The mend belongs in the tree stage;
-- sign-off's electrical check at the typical and fast corners: four SRAM
-  BIST address pins over the kit's slew limit (worst 0.4917 ns against
-  0.476 ns); the ECO passes repair slew at the slow corner alone;
 - the routing check's top layer, a tool item: it counts the bond-pad ports
   on TopMetal2 (51 nets, unchanged on signoff 1.6d from signoff-27 to
-  signoff-38), and `make signal-layers` stands in for it and passes; the
+  signoff-40), and `make signal-layers` stands in for it and passes; the
   row covers that item alone, so an open net fails the check;
-- the power ratios, which still miss by far (49.7% and 81.6% in taps-6);
+- the power ratios, which still miss by far (49.7% and 81.6% in taps-6b);
   `runs/power_estimate.rst` gives the causes by unit and on the final
   netlist. Tree-stage probes of the leaf buffers, of the ungated registers
   gathered at the clock root and of three detector histories written in
@@ -135,11 +119,19 @@ Open, each with its row in `signoff/pending` unless said otherwise:
   next step overlaps can be lost; the specification lists this under its
   known limitations.
 
-Known weaknesses: setup and hold pass with thin margins (sign-off: setup +0.039 ns at the slow corner, hold +0.024 ns in `scan_shift` at the fast corner). The
-bench's twelve runs took 39.4 s together in one measured run, against the
-sign-off command's aim of 40 s. After a host reset, a write that the core
-executed can lose its answer with the message FIFO (12 of the 80 swept
-resets), which the interface allows.
+Known weaknesses: setup and hold pass with thin margins (sign-off: setup
++0.039 ns at the slow corner, hold +0.024 ns in `scan_shift` at the fast
+corner). The bench's twelve runs took 39.4 s together in one measured run
+alone on the machine, and 45 s in signoff-40 beside the own checks' power
+runs, against the sign-off command's aim of 40 s. After a host reset, a
+write that the core executed can lose its answer with the message FIFO (12
+of the 80 swept resets), which the interface allows. The tree stage can
+still give a lone register a bank-column tap of its own with no tree below
+it (taps-6's `g_bank[1].din_q[0]`); the eco4 stage raises any such sink
+that ends beyond the skew limit with delay buffers, here nine in series.
+The ECO stages read no slew violation at the fast corner where sign-off
+read four in signoff-38; the typical corner named the same pins, and
+signoff-40 passes at every corner.
 
 ## Using it
 
@@ -151,7 +143,7 @@ KLayout, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in
     make synth             # synthesis and the cell count per unit
     make place             # floorplan, pads, macros, scan, power grid, placement
     make check-floorplan   # the placed design against its floorplan and scan targets
-    make finish            # clock tree, routing, the routed ECO stages and the final database
+    make finish            # clock tree, routing, the routed ECO stages (clock, three timing passes, eco4) and the final database
     make power             # idle, quarter and full-load power from the bench's activity
     make ci                # the landing checks (the test command)
     make signoff           # the whole flow, the sign-off run (recorded in runs/signoff.csv) and the own checks
