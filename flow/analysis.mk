@@ -9,7 +9,7 @@ FINAL_DB         ?= $(call stage_db,final)
 FINAL_SPEF       ?= $(BUILD)/final/$(DESIGN).spef
 FINAL_NETLIST    ?= $(BUILD)/final/$(DESIGN).v
 
-.PHONY: clock-report utilization power-final power-final-sim power-bist ir-125 signal-layers
+.PHONY: clock-report utilization power-final power-final-sim power-bist ir-125 signal-layers top-metal-drc
 
 # core_clk tree, one session per corner; CLOCK_STAGE=cts reads the tree
 # database with placement parasitics
@@ -133,11 +133,20 @@ signal-layers:
 	        grep -q '^signal_layers: FAIL' $(ANALYSIS)/signal_layers.log || echo "signal_layers: FAIL openroad stopped (status $$code)"; exit 1; \
 	    fi
 
+# The kit's TopVia1 to TopMetal2 rules on the chip GDS with the layouts of the
+# I/O cells and bond pads in place. Sign-off's drc takes those cells as black
+# boxes, so a supply via of the flow that lands on a cell's own cuts is found
+# here and not there.
+TOP_METAL_GDS ?= $(BUILD)/final/$(DESIGN).gds
+
+top-metal-drc:
+	@python3 scripts/drc/top_metal_drc.py $(TOP_METAL_GDS) $(DESIGN) $(ANALYSIS)/top_metal
+
 # The own checks' judge on made-up results: a miss without its pending row,
 # misses that their rows do not cover and a check that did not run must each
 # fail it, and a miss with its row must pass it.
 OWN_BAD := $(BUILD)/own_checks_bad
-OWN_PASSING := clock-report signal-layers utilization scan-flush reset-x bist-final power-bist ir-125
+OWN_PASSING := clock-report signal-layers utilization scan-flush reset-x bist-final power-bist ir-125 top-metal-drc
 OWN_RATIOS := power: FAIL standard-cell idle ratio 49.7% over 16.0%; quarter-load core ratio 81.3% over 40.0%
 
 .PHONY: own-checks-bad

@@ -4,7 +4,7 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early ci-top-metal
 
 ci:
 	@passed=0; failed=0; \
@@ -23,3 +23,20 @@ ci-function:
 
 ci-early: $(call stage_db,place)
 	signoff run signoff/kinsale.toml --early $(call stage_db,place) --out $(SIGNOFF_OUT)/ci-early
+
+# top-metal-drc on a GDS streamed from the placed database, and on the pdn
+# checkpoint with pdngen's TopVia2 arrays put back into the pad cells, where
+# it must fail
+TOP_METAL_CI := $(BUILD)/ci/top_metal
+
+ci-top-metal: $(call stage_db,place) $(call stage_db,pdn)
+	@rm -rf $(TOP_METAL_CI); mkdir -p $(TOP_METAL_CI)/placed/views $(TOP_METAL_CI)/bad/views
+	@DEF_FROM=$(call stage_db,place) DEF_TO=$(TOP_METAL_CI)/placed/views/$(DESIGN).def \
+	    $(OPENROAD) scripts/drc/write_def.tcl > $(TOP_METAL_CI)/placed/def.log 2>&1
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd build=$(TOP_METAL_CI)/placed > $(TOP_METAL_CI)/placed/gds.log 2>&1
+	@python3 scripts/drc/top_metal_drc.py $(TOP_METAL_CI)/placed/views/$(DESIGN)_core.gds $(DESIGN) $(TOP_METAL_CI)/placed/drc
+	@BAD_FROM=$(call stage_db,pdn) BAD_DEF=$(TOP_METAL_CI)/bad/views/$(DESIGN).def \
+	    $(OPENROAD) scripts/drc/pad_vias_bad.tcl > $(TOP_METAL_CI)/bad/def.log 2>&1
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd build=$(TOP_METAL_CI)/bad > $(TOP_METAL_CI)/bad/gds.log 2>&1
+	@$(call expect_failure,python3 scripts/drc/top_metal_drc.py $(TOP_METAL_CI)/bad/views/$(DESIGN)_core.gds $(DESIGN) $(TOP_METAL_CI)/bad/drc,\
+	    $(TOP_METAL_CI)/bad/drc.log,top-metal-drc,'FAIL TV2.a')

@@ -43,39 +43,6 @@ set_dont_use $dont_use
 set reports $build/$eco_to
 file mkdir $reports
 
-# The power grid's second pdngen pass joins each supply bond pad's TopMetal1
-# and TopMetal2 pin shapes with a TopVia2 array under the pad opening, where
-# the kit allows no TopVia2 (Pad.kR). The bond pad cell has vias of its own.
-set block [ord::get_db_block]
-set bond_pads {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
-        lappend bond_pads [$inst getBBox]
-    }
-}
-set removed 0
-foreach net {VDD VSS} {
-    foreach wire [[$block findNet $net] getSWires] {
-        foreach shape [$wire getWires] {
-            if {![$shape isVia]} continue
-            set via [$shape getBlockVia]
-            if {$via eq "NULL"} {
-                set via [$shape getTechVia]
-            }
-            if {[[$via getTopLayer] getName] ne "TopMetal2"} continue
-            foreach box $bond_pads {
-                if {[$shape xMin] < [$box xMax] && [$box xMin] < [$shape xMax] && \
-                        [$shape yMin] < [$box yMax] && [$box yMin] < [$shape yMax]} {
-                    odb::dbSBox_destroy $shape
-                    incr removed
-                    break
-                }
-            }
-        }
-    }
-}
-puts "$eco_to: $removed TopVia2 arrays removed from under the supply bond pads"
-
 # fillers out, so that the new cells find room
 remove_fillers
 

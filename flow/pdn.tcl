@@ -202,4 +202,46 @@ define_pdn_grid -name pads -existing
 add_pdn_connect -grid pads -layers {TopMetal1 TopMetal2}
 pdngen
 
+# That pass also puts a TopVia2 array wherever a pad cell's own TopMetal2 pin
+# shape lies over TopMetal1: under the opening of each supply bond pad, where
+# the kit allows no TopVia2 (Pad.kR), and on the TopMetal1 rail of each
+# sg13g2_IOPadVdd, whose own TopVia2 cuts there are on another pitch, so the
+# two sets overlap (TV2.a, TV2.b). The cells join those shapes themselves, and
+# the arrays are removed.
+set pad_metal {}
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {![string match PAD* $type] && $type ne "COVER"} continue
+    foreach iterm [$inst getITerms] {
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            if {[$layer getName] eq "TopMetal2"} {
+                lappend pad_metal [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+    }
+}
+set removed 0
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach shape [$wire getWires] {
+            if {![$shape isVia]} continue
+            set via [$shape getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$shape getTechVia]
+            }
+            if {[[$via getTopLayer] getName] ne "TopMetal2"} continue
+            foreach box $pad_metal {
+                lassign $box x0 y0 x1 y1
+                if {[$shape xMin] < $x1 && $x0 < [$shape xMax] && [$shape yMin] < $y1 && $y0 < [$shape yMax]} {
+                    odb::dbSBox_destroy $shape
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pdn: $removed TopVia2 arrays removed from pad cells"
+
 write_db [stage_file pdn]

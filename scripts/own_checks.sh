@@ -27,6 +27,7 @@ checks=(
     "power-final    power_ratios  ^power: FAIL ((standard-cell idle ratio|quarter-load core ratio) [0-9.]+% over [0-9.]+%(; |$))+$"
     "power-bist     -             -"
     "ir-125         -             -"
+    "top-metal-drc  -             -"
 )
 
 run_check() {
@@ -59,7 +60,7 @@ run_all() {
     # reads bist-final's activity and ir-125 power-final's figures.
     make --no-print-directory gatesim-models GATESIM_BUILD="$folder/gls" > "$folder/gatesim-models.log" 2>&1 ||
         echo "own-checks: kit models for the gate-level checks failed, see $folder/gatesim-models.log"
-    local first=(clock-report signal-layers utilization scan-flush reset-x bist-final power-final)
+    local first=(clock-report signal-layers utilization scan-flush reset-x bist-final power-final top-metal-drc)
     for target in "${first[@]}"; do
         run_check "$target" &
     done

@@ -39,6 +39,11 @@ sdc = ["constraints/scan_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# The kit's extra rules (its maximal deck) hold the TopVia2 rules, among
+# others, and a design of this size leaves them out unless asked.
+[decks]
+extra_rules = true
+
 [power]
 mode = "func"
 workload = "test=workload"
