@@ -10,7 +10,12 @@ The bench runs are named as in the testbench (workload, quarter, idle,
 registers, core_reset, adc_reset, host_reset, all_resets, fifo_full, worst,
 bist, review). The bench runs host_reset as host_reset_sweep, which then
 sweeps a host reset over a configuration write, and core_reset as
-core_reset_cancel, which then resets the core inside a cancel sweep.
+core_reset_cancel, which then resets the core inside a cancel sweep. After
+all resets, the review run lets step 0 of the review1 case begin with the
+receiver disabled and reads STATUS before and throughout that step. The step
+must be counted as begun without ever showing busy, no message may come for
+it and the counters must stay at 0. The receiver is then enabled, and steps 1
+and 2 must deliver the case's messages.
 
 .. list-table:: Findings of the first review
    :header-rows: 1

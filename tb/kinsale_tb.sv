@@ -1429,6 +1429,61 @@ module kinsale_tb;
         pass();
     endtask
 
+    // A step that begins with the receiver disabled is counted in STATUS but never shows busy, and
+    // leaves the messages and counters alone. The case must have nothing to deliver in step 0, so
+    // that the later steps still match its expected messages.
+    task automatic disabled_first_step();
+        logic [31:0] value;
+        int          sent_at;
+        int          reads_before;
+        int          reads_after;
+        if (expected.size() != 0 && step_of(expected[0]) == 0)
+            fail($sformatf("case %s has messages in step 0, which runs disabled", case_name));
+        configure_receiver(case_control & 32'hFFFFFFFE);
+        if (u_adc.index >= DETECTION_FROM - 512) fail("the disabled receiver was configured too late for step 0");
+
+        // STATUS through step 0
+        wait_samples(DETECTION_FROM - 512);
+        reads_before = 0;
+        reads_after = 0;
+        while (u_adc.index < GROUPS_FROM + 256) begin
+            sent_at = u_adc.index;
+            read_register(STATUS, value);
+            if (value[17:16] != 2'b00)
+                fail($sformatf("STATUS %08h at sample %0d shows the disabled step 0 as busy", value, u_adc.index));
+
+            // N trails the samples sent by up to a word pair and the capture, so a read near the start of
+            // the step may see either count.
+            if (u_adc.index < DETECTION_FROM) begin
+                if (value[15:0] != 16'd0)
+                    fail($sformatf("STATUS %08h before step 0 began, expected 0 steps begun", value));
+                reads_before++;
+            end else if (sent_at >= DETECTION_FROM + 16) begin
+                if (value[15:0] != 16'd1)
+                    fail($sformatf("STATUS %08h after the disabled step 0 began, expected 1 step begun", value));
+                reads_after++;
+            end
+            wait_samples(u_adc.index + 32);
+        end
+        if (reads_before == 0 || reads_after < 16)
+            fail($sformatf("STATUS read %0d times before and %0d times after step 0 began", reads_before, reads_after));
+
+        // no message and no count for the disabled step
+        drain_items();
+        if (expect_position != 0 || delivered.size() != 0 || beyond != 0) fail("a message arrived for the disabled step 0");
+        expect_register(STATUS, 32'h00000001, "STATUS after the disabled step 0");
+        expect_register(PACKETS_OK, 32'h0, "PACKETS_OK after the disabled step 0");
+        expect_register(CRC_FAIL, 32'h0, "CRC_FAIL after the disabled step 0");
+        expect_register(MSG_DROPPED, 32'h0, "MSG_DROPPED after the disabled step 0");
+        expect_register(DEADLINE_MISS, 32'h0, "DEADLINE_MISS after the disabled step 0");
+
+        // enabled again for step 1
+        write_register(CONTROL, case_control, case_control & 32'h3);
+        if (u_adc.index >= STEP + DETECTION_FROM - 16) fail("the receiver was enabled too late for step 1");
+        note($sformatf("step 0 ran disabled, %0d STATUS reads during it; enabled at sample %0d", reads_after,
+                       u_adc.index));
+    endtask
+
     task automatic run_review();
         load_case("review5");
         run_deadline = 12 * STEP * ADC_PERIOD + 3.0e6;
@@ -1438,10 +1493,11 @@ module kinsale_tb;
         check_counters(case_steps, expected.size(), 0, case_crc_fail);
         wait_quiet();
 
+        // review1 after all resets, with step 0 begun disabled
         load_case("review1");
         reset_all();
         start_timeline(case_steps);
-        configure_receiver(case_control);
+        disabled_first_step();
         check_counters(case_steps, expected.size(), 0, case_crc_fail);
         pass();
     endtask

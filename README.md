@@ -85,9 +85,10 @@ than planned. The specification's size section gives the figures per unit.
 Closed: the specification, interface and review documents; the reference
 model and its cases; the RTL of every unit (frozen at 5d1f206, two changes
 since); the chip testbench, whose twelve runs pass, among them the host
-reset swept over a configuration write and the core reset inside a cancel
-sweep; coverage and mutants; the constraints of the three modes, whose pad
-budgets sign-off accepts; the flow at 8631971 from an empty build folder
+reset swept over a configuration write, the core reset inside a cancel
+sweep and a step begun with the receiver disabled; coverage and mutants;
+the constraints of the three modes, whose pad budgets sign-off accepts; the
+flow at 8631971 from an empty build folder
 through synthesis, placement, the clock tree with its bank-column taps,
 global and detailed routing with antenna repair and fillers, the clock ECO
 with its root buffers at the pad, the routed ECO stages, the final
