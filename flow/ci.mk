@@ -1,6 +1,6 @@
-# Landing checks, run by .ci/run: the bench with coverage and mutants, the
-# flow to placement with its own checks, and the early sign-off run on the
-# placed database. The last line counts the three.
+# Landing checks, run by .ci/run: the bench with coverage, mutants and the
+# planted faults, the flow to placement with its own checks, and the early
+# sign-off run on the placed database. The last line counts the three.
 
 SIGNOFF_OUT := build/signoff
 
@@ -19,7 +19,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-function:
-	signoff run signoff/kinsale.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
+	signoff run signoff/kinsale.toml --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/ci-function
 
 ci-early: $(call stage_db,place)
 	signoff run signoff/kinsale.toml --early $(call stage_db,place) --out $(SIGNOFF_OUT)/ci-early

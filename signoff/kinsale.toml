@@ -109,3 +109,8 @@ reason = "in BIST the FIFO macro clocks port B from B_BIST_CLK, which is the cor
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are added by the scan and stitch stages after synthesis, and the scan-out multiplexers of host_out_data take the chain ends only then"
+
+# a step begun with the receiver disabled must still end and be counted
+[[fault]]
+patch = "tests/faults/sequencer_disabled_step.patch"
+fails = "bench"
