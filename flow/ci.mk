@@ -1,6 +1,7 @@
 # Landing checks, run by .ci/run: the bench with coverage, mutants and the
-# planted faults, the flow to placement with its own checks, and the early
-# sign-off run on the placed database. The last line counts the three.
+# planted faults, the flow to placement with its own checks (the top-metal
+# DRC with the pad cells' layouts among them), and the early sign-off run on
+# the placed database. The last line counts the three.
 
 SIGNOFF_OUT := build/signoff
 
