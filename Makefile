@@ -244,7 +244,7 @@ ci-checks: $(call stage_db,stitch)
 	@if [ -s $(BUILD)/ci/untimed.txt ]; then echo "FAIL: timed in no mode:"; head -20 $(BUILD)/ci/untimed.txt; exit 1; fi
 	@echo "PASS: every endpoint and register is timed in some mode"
 
-ci-flow: ci-checks check-floorplan ci-top-metal
+ci-flow: ci-checks check-floorplan ci-top-metal own-checks-bad
 
 early: $(call stage_db,place)
 	signoff run signoff/kinsale.toml --early $(call stage_db,place)

@@ -165,7 +165,8 @@ own-checks-bad:
 	@echo '$(OWN_RATIOS)' > $(OWN_BAD)/results/power-final.out
 	@echo 2 > $(OWN_BAD)/results/clock-report.status
 	@echo 'clock: FAIL slow: insertion delay 3.612 ns over 3.500 ns at a sink; skew 1.297 ns over 0.600 ns' > $(OWN_BAD)/results/clock-report.out
-	@$(call expect_failure,scripts/own_checks.sh judge $(OWN_BAD)/results,\
+	@{ cat signoff/pending; echo 'clock_skew  a made-up row for the skew alone'; } > $(OWN_BAD)/pending_skew
+	@$(call expect_failure,PENDING=$(OWN_BAD)/pending_skew scripts/own_checks.sh judge $(OWN_BAD)/results,\
 	    $(OWN_BAD)/insertion.log,own-checks with an insertion miss,'a failure that row clock_skew does not cover')
 	@rm $(OWN_BAD)/results/ir-125.status
 	@$(call expect_failure,scripts/own_checks.sh judge $(OWN_BAD)/results,\

@@ -58,14 +58,16 @@ run_all() {
 
     # The gate-level checks share one set of kit models, built first. power-bist
     # reads bist-final's activity and ir-125 power-final's figures.
+    # top-metal-drc reads the views stage's GDS, which can still be in the
+    # making when the checks start on the final database.
     make --no-print-directory gatesim-models GATESIM_BUILD="$folder/gls" > "$folder/gatesim-models.log" 2>&1 ||
         echo "own-checks: kit models for the gate-level checks failed, see $folder/gatesim-models.log"
-    local first=(clock-report signal-layers utilization scan-flush reset-x bist-final power-final top-metal-drc)
+    local first=(clock-report signal-layers utilization scan-flush reset-x bist-final power-final)
     for target in "${first[@]}"; do
         run_check "$target" &
     done
     wait
-    for target in power-bist ir-125; do
+    for target in power-bist ir-125 top-metal-drc; do
         run_check "$target" &
     done
     wait
