@@ -107,6 +107,13 @@ Open, each with its row in `signoff/pending`:
   on TopMetal2 (51 nets, unchanged on signoff 1.6d from signoff-27 to
   signoff-40), and `make signal-layers` stands in for it and passes; the
   row covers that item alone, so an open net fails the check;
+- DRC inside the pad cells, a tool item: sign-off's drc takes the kit's I/O
+  cells and bond pads as black boxes, and passed taps-6b although pdngen's
+  TopVia2 arrays on the six VDD pad cells' rails overlapped the cells' own
+  cuts (TV2.a and TV2.b). `make top-metal-drc` runs the kit's TopVia1 to
+  TopMetal2 tables on the GDS with the cells' layouts and stands in, in CI
+  on the placed design (`ci-top-metal`, with a bad input that must fail) and
+  among the own checks on the final GDS;
 - the power ratios, which still miss by far (49.7% and 81.6% in taps-6b);
   `runs/power_estimate.rst` gives the causes by unit and on the final
   netlist. Tree-stage probes of the leaf buffers, of the ungated registers
@@ -149,6 +156,7 @@ KLayout, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in
     make ci                # the landing checks (the test command)
     make signoff           # the whole flow, the sign-off run (recorded in runs/signoff.csv) and the own checks
     make own-checks        # the own checks alone on the final database, into build/kinsale/own_checks
+    make top-metal-drc     # the kit's TopVia1 to TopMetal2 rules on the final GDS, pad cell layouts in place
 
 `make signoff` runs the sign-off command and then the own checks
 (`scripts/own_checks.sh`) on the same final database, and fails where
