@@ -137,9 +137,14 @@ signal-layers:
 # I/O cells and bond pads in place. Sign-off's drc takes those cells as black
 # boxes, so a supply via of the flow that lands on a cell's own cuts is found
 # here and not there.
-TOP_METAL_GDS ?= $(BUILD)/final/$(DESIGN).gds
+# The views stage streams that GDS after the final stage, so one that is not
+# newer than TOP_METAL_AFTER (the final database) is stale, and the check fails.
+TOP_METAL_GDS   ?= $(BUILD)/final/$(DESIGN).gds
+TOP_METAL_AFTER ?= $(BUILD)/final/$(DESIGN).odb
 
 top-metal-drc:
+	@[ -f $(TOP_METAL_GDS) ] && [ $(TOP_METAL_GDS) -nt $(TOP_METAL_AFTER) ] || \
+	    { echo "top_metal_drc: FAIL $(TOP_METAL_GDS) is missing or not newer than $(TOP_METAL_AFTER)"; exit 1; }
 	@python3 scripts/drc/top_metal_drc.py $(TOP_METAL_GDS) $(DESIGN) $(ANALYSIS)/top_metal
 
 # The own checks' judge on made-up results: a miss without its pending row,

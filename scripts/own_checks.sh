@@ -4,8 +4,8 @@
 #   scripts/own_checks.sh run FOLDER      bring the checks in FOLDER up to date, then judge them
 #   scripts/own_checks.sh judge FOLDER    judge the logs and exit codes in FOLDER
 #
-# run keeps a complete earlier run whose inputs (the final database, netlists
-# and SPEF, and the scripts, constraints and bench they use) hash as now, and
+# run keeps a complete earlier run whose inputs (the final database, netlists,
+# SPEF and GDS, and the scripts, constraints and bench they use) hash as now, and
 # otherwise runs every check again into an emptied FOLDER. A check that fails
 # is accepted only where signoff/pending has a row for it and every FAIL line
 # of its log names that row's item. PENDING overrides the pending file.
@@ -41,6 +41,9 @@ run_check() {
 inputs_hash() {
     local build=${BUILD:-build/kinsale}
     local files=("$build"/final/*.odb "$build"/final/*.v "$build"/final/*.spef "$build"/synth/*.v)
+    # the views stage's GDS, which top-metal-drc reads, once it is there
+    local gds=("$build"/final/*.gds)
+    [[ -e ${gds[0]} ]] && files+=("${gds[@]}")
     files+=($(git ls-files scripts constraints tb design.json flow/settings.tcl flow/config.mk \
         flow/analysis.mk flow/checks.mk flow/power.mk | grep -vx scripts/own_checks.sh))
     sha256sum "${files[@]}" | sha256sum | cut -d' ' -f1
@@ -59,7 +62,9 @@ run_all() {
     # The gate-level checks share one set of kit models, built first. power-bist
     # reads bist-final's activity and ir-125 power-final's figures.
     # top-metal-drc reads the views stage's GDS, which can still be in the
-    # making when the checks start on the final database.
+    # making when the checks start on the final database: it fails on a GDS
+    # that is not newer than the final database, and a run that began before
+    # the GDS was there is not kept, since the inputs' hash then changes.
     make --no-print-directory gatesim-models GATESIM_BUILD="$folder/gls" > "$folder/gatesim-models.log" 2>&1 ||
         echo "own-checks: kit models for the gate-level checks failed, see $folder/gatesim-models.log"
     local first=(clock-report signal-layers utilization scan-flush reset-x bist-final power-final)
