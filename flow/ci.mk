@@ -25,9 +25,10 @@ ci-function:
 ci-early: $(call stage_db,place)
 	signoff run signoff/kinsale.toml --early $(call stage_db,place) --out $(SIGNOFF_OUT)/ci-early
 
-# top-metal-drc on a GDS streamed from the placed database, and on the pdn
-# checkpoint with pdngen's TopVia2 arrays put back into the pad cells, where
-# it must fail
+# top-metal-drc on a GDS streamed from the placed database; on the pdn
+# checkpoint with pdngen's TopVia2 arrays put back into the pad cells and the
+# ring's TopMetal2 sides 3 um apart, where it must fail on both; and on the
+# small TM2.bR cases, each with its verdict
 TOP_METAL_CI := $(BUILD)/ci/top_metal
 
 ci-top-metal: $(call stage_db,place) $(call stage_db,pdn)
@@ -41,3 +42,6 @@ ci-top-metal: $(call stage_db,place) $(call stage_db,pdn)
 	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd build=$(TOP_METAL_CI)/bad > $(TOP_METAL_CI)/bad/gds.log 2>&1
 	@$(call expect_failure,python3 scripts/drc/top_metal_drc.py $(TOP_METAL_CI)/bad/views/$(DESIGN)_core.gds $(DESIGN) $(TOP_METAL_CI)/bad/drc,\
 	    $(TOP_METAL_CI)/bad/drc.log,top-metal-drc,'FAIL TV2.a')
+	@grep -h 'FAIL TM2.bR' $(TOP_METAL_CI)/bad/drc.log || \
+	    { echo "FAIL: top-metal-drc did not report TM2.bR on its bad input, see $(TOP_METAL_CI)/bad/drc.log"; exit 1; }
+	@python3 tests/cases/top_metal/tm2_br_cases.py $(TOP_METAL_CI)/cases

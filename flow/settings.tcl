@@ -59,7 +59,10 @@ set bank_channel [expr {double($::env(BANK_CHANNEL_UM))}]
 
 # power grid
 set ring_width 10.0
-set ring_spacing 3.0
+# The ring's TopMetal2 sides are 10 um wide and run the whole core edge side
+# by side, so the kit's TM2.bR (5.0 um beside a line wider than 5.0 um over a
+# run of more than 50 um) sets their spacing.
+set ring_spacing 5.0
 set ring_offset 4.0
 set mesh_width 6.0
 set mesh_pitch 75.6
