@@ -1113,7 +1113,9 @@ Power grid
 
 The six VDD and six VSS pads feed a core ring and a mesh on TopMetal1
 (vertical) and TopMetal2 (horizontal), with Metal1 followpins along the rows
-and via stacks between them. Each SRAM has its VDD!, VDDARRAY! and VSS! pins
+and via stacks between them. The ring's VDD and VSS sides are 10 um wide
+and 5 um apart, the space the kit's TM2.bR asks beside a TopMetal2 line wider
+than 5 um over a run of more than 50 um. Each SRAM has its VDD!, VDDARRAY! and VSS! pins
 upright on Metal4, and Metal5 straps cross them in a grid over the macro.
 Signals are routed on Metal1 to Metal5.
 
