@@ -86,6 +86,7 @@ set eco_count 0
 # (on pin loads only, the second pass on the extraction).
 if {$eco_clock_slew} {
     set clock_split_name eco_pass_clock_split
+    set block [ord::get_db_block]
     source flow/clock_split.tcl
     set arrival [dict create]
     repair_clock_slew $eco_to
