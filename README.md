@@ -13,28 +13,35 @@ pads, from SystemVerilog by our own Yosys and OpenROAD Tcl flow under make.
 
 ![Routed chip](doc/layout_routed.png)
 
-The picture is the routed chip of taps-7, the last build (made by `scripts/layout_picture.tcl` on its final database and shrunk by
-make's recipe for `doc/layout_routed.png`; taps-6b gave the same picture): banks 0 to 3 in the west column and 4 to 7 in
+The picture is the routed chip of taps-8, the last build (made by `scripts/layout_picture.tcl` on its final database and shrunk by
+make's recipe for `doc/layout_routed.png`; taps-7 gave the same picture at this size): banks 0 to 3 in the west column and 4 to 7 in
 the east, facing in pairs across their channels, the message FIFO at the
 north of the spine. The placed design is in `doc/layout_placed.png`.
 
 **Status: not signed off.** The last whole sign-off run, signoff-40
 (`make signoff THREADS=12` on taps-6b at bcb6d66, `--record -j 12`, then
-the own checks), gave SIGNOFF OPEN on one tool item: 28 checks passed, DRC
-and LVS among them, and routing was open on its top-layer tool item alone.
-taps-6b's GDS nevertheless broke the kit's TopVia2 rules TV2.a and TV2.b
-inside the six sg13g2_IOPadVdd cells, where the power grid's pad-ring pass
-had put its TopVia2 arrays over the cells' own cuts; sign-off's drc takes
-the kit's I/O cells and bond pads as black boxes and did not see it (row
-`pad_cell_drc` in `signoff/pending`). taps-7 is `make views THREADS=12` at
-470d04b from an empty build folder, whose power grid stage (since 39909e2)
-removes every grid TopVia2 that lands on a pad cell's TopMetal2 pin; every
-later stage gave the same figures as taps-6b. On taps-7, signoff-41
-(`--only slack,clocks,electrical,routing`) passes slack, clocks and
-electrical with the same slacks as signoff-40 and leaves routing open on
-the same tool item; signoff-42 (`--only drc,lvs -j 6`, the kit's main and extra rule decks and density) passes DRC (4,773 s) and LVS (24 of 24), with the pad cells again read as black boxes; the own checks on taps-7's final database and GDS (`make own-checks OWN_CHECK_THREADS=2`) pass except utilization and the power ratios, open on their rows, and `make top-metal-drc` passes there (13 rules of the TopVia1 to TopMetal2 tables, no marker). The other sign-off checks were not run on taps-7, so no whole sign-off verdict stands for it. The
-figures below are from taps-7 and signoff-41 where a row names them, and
-otherwise from signoff-40 and taps-6b.
+the own checks), gave SIGNOFF OPEN on one tool item. The current build is
+taps-8, `make views THREADS=12` from an empty build folder at the stage
+inputs of 3a516a6, whose core ring has its TopMetal2 sides 5 um apart.
+taps-7 and every build before it ran those two 10 um sides 3 um apart over
+2,246 um along the south and north core edges, which breaks the kit's
+TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel
+run of more than 50 um). Neither sign-off's drc nor `make top-metal-drc`
+reported it, since the kit deck's own TM2.bR gives no marker between two
+wide lines; `make top-metal-drc` now runs TM2.bR over the flattened
+TopMetal2 itself as well. On taps-8's GDS it passes (no marker of the
+kit's TopVia1 to TopMetal2 tables or of its own TM2.bR pass). On taps-8,
+signoff-43 (`--only slack,clocks,electrical,routing -j 4`) passes slack
+and clocks, leaves routing open on its tool item, and **fails
+electrical**: one register output, `g_bank[6].captured_q[41]_reg/Q`,
+loads 301 fF against its 300 fF limit at the slow corner in every mode.
+That miss is open and has no pending row. Sign-off's drc and lvs and the
+own checks other than the top-metal DRC and the clock report were not run
+on taps-8. The
+figures below are from taps-8 and signoff-43 where a row names them, from
+taps-7, signoff-41 and signoff-42 (the build before, with the ring sides
+3 um apart) where a row names those, and otherwise from signoff-40 and
+taps-6b.
 
 **RTL freeze** was declared at commit 5d1f206. Two changes since, each with
 its reason in its commit: 34f0e67 (`mbist` leaves a cycle without access
@@ -47,24 +54,27 @@ assertions are disabled during a core reset).
 ## Targets
 
 Figures come from the run named beside them (runs are listed in
-`runs/README.rst`). taps-7 is `make views THREADS=12` at 470d04b from an
-empty build folder; signoff-41 (slack, clocks, electrical, routing) and
-signoff-42 (drc, lvs) are sign-off runs on it, and the own-check figures of
-taps-7 come from its final database. taps-6b is the build before it and
+`runs/README.rst`). taps-8 is `make views THREADS=12` at the stage inputs
+of 3a516a6 from an empty build folder (the core ring's TopMetal2 sides 5 um
+apart); signoff-43 (slack, clocks, electrical, routing) is the sign-off run
+on it. taps-7 is the build before it (470d04b, the ring sides 3 um apart),
+with signoff-41 (slack, clocks, electrical, routing) and signoff-42 (drc,
+lvs), and the own-check figures of taps-7 come from its final database;
+they were not run again on taps-8. taps-6b is the build before taps-7 and
 signoff-40 its whole `make signoff` run, recorded in `runs/signoff.csv`;
-checks that were not run on taps-7 name signoff-40. The bench, coverage and
+checks that were not run on taps-7 or taps-8 name signoff-40. The bench, coverage and
 mutant figures are from signoff-40 and from the current commit in CI.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | 16 packets per 4,096-sample step, sustained | 16 (lowest over 5 measured steps); the bench check passes (12 runs) | signoff-32, run test=workload; signoff-40 |
-| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | +0.039 ns in func and mbist at the slow corner (the detector's `group_i_q[31]`), passes (57 of 57 items, in signoff-41 and signoff-40); +0.039 ns in the flow's final stage at the same register | signoff-41, taps-7; signoff-40, taps-6b |
-| timing, hold | 50 ps uncertainty, every corner and mode | +0.024 ns in scan_shift at the fast corner (the ADC pad register to `adc_capture`'s capture register), passes in every mode and corner; +0.050 ns in func in the flow's final stage | signoff-41, taps-7; signoff-40, taps-6b |
+| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | +0.041 ns in func and mbist at the slow corner (the core reset synchronizer to the mbist clock gate's enable), passes (57 of 57 items) on taps-8; +0.041 ns in the flow's final stage; +0.039 ns on taps-7 in signoff-41 | signoff-43, taps-8; signoff-41, taps-7 |
+| timing, hold | 50 ps uncertainty, every corner and mode | +0.005 ns in scan_shift at the fast corner (the ADC pad register to `adc_capture`'s capture register), passes in every mode and corner on taps-8; +0.044 ns in func in the flow's final stage; +0.024 ns on taps-7 | signoff-43, taps-8; signoff-41, taps-7 |
 | port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | from the clock pad's edge; sign-off's sdc check passes | signoff-40 |
-| electrical | Liberty slew, capacitance, fanout 8 | passes at every corner and mode (28 of 28 items), after the eco4 stage buffered the 4 SRAM BIST address pins that signoff-38 read over the typical and fast slew limits | signoff-41, signoff-40 |
-| clock-pin slew | 150 ps at the typical corner | sign-off's clocks check passes (21 of 21 items) | signoff-41, signoff-40 |
-| clock insertion delay | at most 3.5 ns from the pad | slow 2.756 to 3.298 ns from the pad pin (3.039 to 3.581 ns from the clock's ideal edge), fast 1.186 to 1.422 ns, extracted (`make clock-report`), passes | taps-7, taps-6b |
-| clock skew | at most 0.6 ns | 0.542 ns slow, 0.236 ns fast, extracted (`make clock-report`), passes; taps-6 failed at 1.297 ns slow from one register, which the eco4 stage delayed by nine buffers | taps-7, taps-6b, taps-6 |
+| electrical | Liberty slew, capacitance, fanout 8 | **fails on taps-8** (25 of 28 items): `g_bank[6].captured_q[41]_reg/Q` loads 301 fF against 300 fF at the slow corner in func, scan_shift and mbist, a miss with no pending row; passed at every corner and mode on taps-7 (28 of 28) | signoff-43, taps-8; signoff-41, taps-7 |
+| clock-pin slew | 150 ps at the typical corner | sign-off's clocks check passes (21 of 21 items) | signoff-43, signoff-41, signoff-40 |
+| clock insertion delay | at most 3.5 ns from the pad | slow 2.811 to 3.387 ns from the pad pin (3.095 to 3.670 ns from the clock's ideal edge), fast 1.201 to 1.457 ns, extracted (`make clock-report`), passes; slow 2.756 to 3.298 ns on taps-7 | taps-8, taps-7 |
+| clock skew | at most 0.6 ns | 0.575 ns slow, 0.256 ns fast, extracted (`make clock-report`), passes, after eco4's 372 delay buffers ahead of 173 early sinks; 0.542 and 0.236 ns on taps-7; taps-6 failed at 1.297 ns slow from one register, which the eco4 stage delayed by nine buffers | taps-8, taps-7, taps-6 |
 | modes | func, scan_shift, mbist | an SDC each, all three timed by sign-off | signoff-40 |
 | clock-domain crossings | every crossing synchronized or listed with its reason | passes (12 of 12 items), with the configuration FIFO's top read-pointer bit, which synthesis merges with its Gray bit ahead of the synchronizer, listed with the Gray bits | signoff-40 |
 | die | rectangular, aspect within 1.2:1, 68 pads | 2,936.16 x 2,831.22 um, aspect 1.04, 68 pads | taps-6b |
@@ -75,7 +85,7 @@ mutant figures are from signoff-40 and from the current commit in CI.
 | idle power | standard cells within 16% of full load | 49.7% on the final netlist, extracted (`make power-final`: 4.903 of 9.864 mW, the clock network 2.466 mW at idle), fails; 49.7% in taps-6b, taps-6 and taps-5, 49.3% in taps-4 | taps-7 |
 | quarter-load power | core with SRAMs within 40% of full load | 81.6% on the final netlist, extracted (11.636 of 14.254 mW, core with SRAMs), fails; 81.6% in taps-6b and taps-6, 81.3% in taps-5, 81.8% in taps-4 | taps-7 |
 | BIST power | each BIST run below full-load power | banks 75.6% to 78.4% of full load (14.254 mW), FIFO 46.2% and 46.3% at its ports (`make power-bist`), passes; BIST passes on the final netlist (`make bist-final`) | taps-7, taps-6b |
-| DRC and LVS | clean | sign-off's drc passes on taps-7 (the kit's main and extra rule decks and density, 4,773 s; 781 markers of the recommended pad exit rule inside the bond pad and I/O cell black boxes not counted) and LVS passes (24 of 24 items); `make top-metal-drc` (the kit's TopVia1 to TopMetal2 tables with the pad cells' layouts) passes on taps-7's GDS. taps-6b passed sign-off's drc too (7,962 s) but broke TV2.a and TV2.b inside the six VDD pad cells, which sign-off does not read: DRC inside the pad cells is open as a tool item | signoff-42, taps-7; signoff-40 |
+| DRC and LVS | clean | `make top-metal-drc` (the kit's TopVia1 to TopMetal2 tables with the pad cells' layouts, and its own TM2.bR pass over the flattened TopMetal2) passes on taps-8's GDS; taps-7's GDS broke TM2.bR at the core ring's two TopMetal2 sides, which neither sign-off's drc nor the kit's own TM2.bR marked. Sign-off's drc and lvs were not run on taps-8. On taps-7, sign-off's drc passed (the kit's main and extra rule decks and density, 4,773 s; 781 markers of the recommended pad exit rule inside the bond pad and I/O cell black boxes not counted) and LVS passed (24 of 24 items). taps-6b passed sign-off's drc too (7,962 s) but broke TV2.a and TV2.b inside the six VDD pad cells, which sign-off does not read: DRC inside the pad cells is open as a tool item | taps-8; signoff-42, taps-7; signoff-40 |
 | cells | about 32,000 (ceiling 64,000) | 61,165 after synthesis without ABC's buffers, with `LANES` = 4 (`make cell-count`); sign-off's size check passes; 82,095 after the ECO stages | signoff-40, taps-7, taps-6b |
 | coverage | 90% of lines and branches | the coverage check passes | signoff-40, CI |
 | mutants | 26 of 30, 14 of 20 in control logic | the mutants check passes; survivors in `runs/mutants.rst` | signoff-40, CI |
@@ -97,13 +107,15 @@ through synthesis, placement, the clock tree with its bank-column taps,
 global and detailed routing with antenna repair and fillers, the clock ECO
 with its root buffers at the pad, the routed ECO stages, the final
 database, views and GDS with seal ring and our own fill (taps-6), and the
-last ECO stage on it at b5938f0 (taps-6b), and taps-7 with the pad cells' TopVia2 mended at the power grid stage. In signoff-40 on taps-6b: lock,
+last ECO stage on it at b5938f0 (taps-6b), taps-7 with the pad cells' TopVia2 mended at the power grid stage, and taps-8 with the core ring's TopMetal2 sides 5 um apart. In signoff-40 on taps-6b: lock,
 design, size, placement, structure, bench, antenna, grid, coverage,
 crossings, equiv, macros, parasitics, electrical, slack, corners, clocks,
 exceptions, sdc, constrained, gatesim, mutants, power, ir, rtl, lvs, drc
 and goals pass; in signoff-41 and signoff-42 on taps-7, slack, clocks, electrical, drc and lvs pass and routing stays open on its tool item. On the final databases of taps-6b and taps-7: insertion delay and skew at
 both corners, scan flush, four-state reset, BIST on the final netlist, BIST
-power, IR drop at 1.25 times full load and the signal layers pass, and the top-metal DRC passes on taps-7.
+power, IR drop at 1.25 times full load and the signal layers pass, and the top-metal DRC passes on taps-7. On taps-8, slack and clocks pass in signoff-43, insertion delay and skew pass at both corners (`make clock-report`), and the top-metal DRC passes, with its own TM2.bR pass (`make top-metal-drc` on the final GDS, 283 TopMetal2 polygons).
+
+Open without a pending row (a miss): sign-off's electrical check on taps-8, where one register output (`u_core/u_bank_array/g_bank[6].captured_q[41]_reg/Q`) loads 301 fF against its 300 fF limit at the slow corner in all three modes (signoff-43). The ECO stages read the same corner and left it; no stage was run on it after signoff-43.
 
 Open, each with its row in `signoff/pending`:
 
@@ -117,7 +129,11 @@ Open, each with its row in `signoff/pending`:
   cuts (TV2.a and TV2.b). `make top-metal-drc` runs the kit's TopVia1 to
   TopMetal2 tables on the GDS with the cells' layouts and stands in, in CI
   on the placed design (`ci-top-metal`, with a bad input that must fail) and
-  among the own checks on the final GDS, where it passes on taps-7;
+  among the own checks on the final GDS, where it passes on taps-7 and
+  taps-8. It also runs TM2.bR itself over the flattened TopMetal2, since
+  the kit deck's TM2.bR gives no marker between two wide lines (CI's bad
+  input moves the ring sides back to 3 um apart, and seven small cases in
+  `tests/cases/top_metal` sit on either side of the rule's limits);
 - the power ratios, which still miss by far (49.7% and 81.6% in taps-7 and taps-6b);
   `runs/power_estimate.rst` gives the causes by unit and on the final
   netlist. Tree-stage probes of the leaf buffers, of the ungated registers
@@ -131,9 +147,9 @@ Open, each with its row in `signoff/pending`:
   next step overlaps can be lost; the specification lists this under its
   known limitations.
 
-Known weaknesses: setup and hold pass with thin margins (sign-off: setup
-+0.039 ns at the slow corner, hold +0.024 ns in `scan_shift` at the fast
-corner). The bench's twelve runs took 39.4 s together in one measured run
+Known weaknesses: setup and hold pass with thin margins (sign-off on
+taps-8: setup +0.041 ns at the slow corner, hold +0.005 ns in `scan_shift`
+at the fast corner; +0.039 and +0.024 ns on taps-7). The bench's twelve runs took 39.4 s together in one measured run
 alone on the machine, and 45 s in signoff-40 beside the own checks' power
 runs, against the sign-off command's aim of 40 s. After a host reset, a
 write that the core executed can lose its answer with the message FIFO (12
@@ -160,7 +176,7 @@ KLayout, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in
     make ci                # the landing checks (the test command)
     make signoff           # the whole flow, the sign-off run (recorded in runs/signoff.csv) and the own checks
     make own-checks        # the own checks alone on the final database, into build/kinsale/own_checks
-    make top-metal-drc     # the kit's TopVia1 to TopMetal2 rules on the final GDS, pad cell layouts in place
+    make top-metal-drc     # the kit's TopVia1 to TopMetal2 rules and an own TM2.bR pass on the final GDS, pad cell layouts in place
 
 `make signoff` runs the sign-off command and then the own checks
 (`scripts/own_checks.sh`) on the same final database, and fails where
