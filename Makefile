@@ -40,7 +40,7 @@ endef
 define openroad_stage
 	@mkdir -p $(BUILD)/$(1)
 	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log > /dev/null || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }
-	@grep -hE '^(floorplan|macros|scan|pdn|stitch|place|cts|scan_hold|global_route|route|route_rc|clock_eco|clock_rc|eco_shift|eco|eco_rc|eco2|eco2_rc|eco3|eco3_rc|eco4|final):' $(BUILD)/$(1)/$(1).log || true
+	@grep -hE '^(floorplan|macros|scan|pdn|stitch|place|cts|scan_hold|global_route|route|route_rc|clock_eco|clock_rc|eco_shift|eco|eco_rc|eco2|eco2_rc|eco3|eco3_rc|eco4|eco4_rc|eco5|final):' $(BUILD)/$(1)/$(1).log || true
 endef
 
 # An extraction that meets a wire that does not start at a pin (RCX-0114)
@@ -49,7 +49,7 @@ define open_net_check
 	@! grep -h 'RCX-0114' $(BUILD)/$(1)/$(1).log || { echo "$(1): a net is open in the extraction (RCX-0114)"; exit 1; }
 endef
 
-.PHONY: all synth floorplan pads macros scan pdn global_place stitch place cts scan_hold global_route route route_rc clock_eco clock_rc eco_shift eco eco_rc eco2 eco2_rc eco3 eco3_rc eco4 finish views \
+.PHONY: all synth floorplan pads macros scan pdn global_place stitch place cts scan_hold global_route route route_rc clock_eco clock_rc eco_shift eco eco_rc eco2 eco2_rc eco3 eco3_rc eco4 eco4_rc eco5 finish views \
         cell-count check-floorplan ci-checks ci-flow early signoff own-checks clean FORCE
 
 all: place
@@ -172,8 +172,20 @@ $(eval $(call stamp,eco4,$(call stage_db,eco3) $(ECO3_SPEF) flow/eco4.tcl flow/e
 $(call stage_db,eco4): $(STAMPS)/eco4.hash
 	$(call openroad_stage,eco4)
 
-# The final stage writes build/kinsale/final/, where the sign-off configuration reads it.
-$(eval $(call stamp,finish,$(call stage_db,eco4) flow/finish.tcl flow/open_nets.tcl $(SDC) $(COMMON),))
+ECO4_SPEF := $(BUILD)/eco4_rc/$(DESIGN).slow.spef $(BUILD)/eco4_rc/$(DESIGN).typ.spef $(BUILD)/eco4_rc/$(DESIGN).fast.spef
+
+$(eval $(call stamp,eco4_rc,$(call stage_db,eco4) flow/eco4_rc.tcl $(COMMON),))
+$(ECO4_SPEF) &: $(STAMPS)/eco4_rc.hash
+	$(call openroad_stage,eco4_rc)
+	$(call open_net_check,eco4_rc)
+
+$(eval $(call stamp,eco5,$(call stage_db,eco4) $(ECO4_SPEF) flow/eco5.tcl flow/electrical.tcl flow/eco_common.tcl $(SDC) $(COMMON),))
+$(call stage_db,eco5): $(STAMPS)/eco5.hash
+	$(call openroad_stage,eco5)
+
+# The final stage writes build/kinsale/final/, where the sign-off configuration
+# reads it, and fails on a pin over a slew or capacitance limit.
+$(eval $(call stamp,finish,$(call stage_db,eco5) flow/finish.tcl flow/electrical.tcl flow/open_nets.tcl $(SDC) $(COMMON),))
 $(call stage_db,final): $(STAMPS)/finish.hash
 	$(call openroad_stage,finish)
 	$(call open_net_check,finish)
@@ -214,6 +226,8 @@ eco2_rc: $(ECO2_SPEF)
 eco3: $(call stage_db,eco3)
 eco3_rc: $(ECO3_SPEF)
 eco4: $(call stage_db,eco4)
+eco4_rc: $(ECO4_SPEF)
+eco5: $(call stage_db,eco5)
 finish: $(call stage_db,final) doc/layout_routed.png
 views: $(BUILD)/views/$(DESIGN).gds
 

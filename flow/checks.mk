@@ -56,3 +56,12 @@ bist-fault: $(GATESIM_MODELS)
 	    $(GATESIM_BUILD)/bad/bist/run.log,bist-final,'during the test of bank5')
 
 gatesim-bad: scan-flush-bad reset-x-bad bist-fault
+
+# The final stage's slew and capacitance guard on the clock sink ECO's
+# database before the last ECO stage repairs it; needs the eco4 and eco4_rc
+# stages built.
+.PHONY: electrical-guard-bad
+electrical-guard-bad: $(call stage_db,eco4) $(ECO4_SPEF)
+	@mkdir -p $(BUILD)/bad/electrical_guard
+	@$(call expect_failure,$(OPENROAD) scripts/electrical_guard_bad.tcl,\
+	    $(BUILD)/bad/electrical_guard/run.log,the electrical guard,'FLW-0071')

@@ -1,21 +1,18 @@
-# Last ECO on the routed database: clock sinks beyond the skew limit, and the
-# electrical limits at every corner of sign-off
+# ECO on the routed database: core_clk sinks beyond the skew limit
 #
-# The timing passes (eco.tcl) judge slew and capacitance at the slow corner
-# alone, and their clock balance stops at four buffers a group. This pass
-# reads the third pass's database with its extraction at the slow, typical
-# and fast corners (eco3_rc.tcl) and makes two kinds of move, with the
-# netlist editing commands as the timing passes do:
-#  - a core_clk sink whose clock arrives more than the skew limit before the
-#    latest sink gets delay buffers in series ahead of its clock pin, one at
-#    a time, until it reaches the middle of the balance window below the
-#    latest sink, as far as its own hold and launch slacks allow;
-#  - a pin over its Liberty slew or capacitance limit at any of the three
-#    corners gets a buffer: an SRAM input takes one beside it that drives the
-#    over-limit SRAM pins of its net alone, so that the SRAM's edge no longer
-#    comes down the driver's long wire; any other pin has its driver sized
-#    up one step, or split as in the timing passes.
-# The moves are then legalized and routed as in the other passes.
+# The timing passes (eco.tcl) stop their clock balance at four buffers a
+# group. This pass reads the third pass's database with its extraction at
+# the slow, typical and fast corners (eco3_rc.tcl), and a core_clk sink whose
+# clock arrives more than the skew limit before the latest sink gets delay
+# buffers in series ahead of its clock pin, one at a time, until it reaches
+# the middle of the balance window below the latest sink, as far as its own
+# hold and launch slacks allow. The moves are then legalized and routed as in
+# the other passes.
+#
+# The electrical limits are not judged here: this pass's own buffers, their
+# legalization and the nets rerouted after them change the loads, so the last
+# ECO stage (eco5.tcl) judges them on this pass's routed and extracted
+# database (eco4_rc.tcl).
 source flow/settings.tcl
 source flow/eco_common.tcl
 set_thread_count $threads
@@ -128,92 +125,6 @@ set arrivals [core_clock_arrivals]
 puts [format "$eco_to: %d clock delay buffers; core_clk sinks from %.3f to %.3f ns after them" \
     $clock_buffers [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 
-# --- electrical limits at each corner ------------------------------------------
-
-# Pins over a Liberty slew or capacitance limit at one corner; the output
-# pads' board load is judged under the pad pins' own limits in sign-off and is
-# left out, as in the timing passes.
-proc corner_violators {corner file} {
-    report_check_types -max_slew -max_capacitance -violators -corner $corner > $file
-    set pins {}
-    set f [open $file]
-    foreach line [split [read $f] \n] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-            if {![string match u_pad_* $name]} {
-                lappend pins $name
-            }
-        }
-    }
-    close $f
-    return [lsort -unique $pins]
-}
-
-set eco_split_buffer sg13g2_buf_8
-set macro_buffer sg13g2_buf_4
-set split_done [dict create]
-for {set round 0} {$round < 3} {incr round} {
-    set violators {}
-    foreach corner {slow typ fast} {
-        set pins [corner_violators $corner $reports/electrical_${corner}_round$round.rpt]
-        puts "$eco_to: electrical round $round, [llength $pins] pins over a limit at the $corner corner"
-        lappend violators {*}$pins
-    }
-    set violators [lsort -unique $violators]
-    # SRAM inputs by net; other pins by driver
-    set macro_nets [dict create]
-    set drivers [dict create]
-    foreach name $violators {
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} continue
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match RM_* $master] && [get_property $pin direction] eq "input"} {
-            dict lappend macro_nets [get_full_name [get_nets -of_objects $pin]] $name
-            continue
-        }
-        if {[get_property $pin direction] ne "output"} {
-            set pin [net_driver $pin]
-        }
-        if {$pin ne ""} {
-            dict set drivers [get_full_name $pin] 1
-        }
-    }
-    set moved 0
-    dict for {net_name names} $macro_nets {
-        # a net that this pass made already drives its SRAM pins alone
-        if {[string match eco4_macro_net_* $net_name]} continue
-        set location [pin_location [get_pins [lindex $names 0]]]
-        insert_buffer -net [get_nets $net_name] -load_pins [get_pins $names] -buffer_cell $macro_buffer \
-            -location $location -buffer_name eco4_macro_$eco_count -net_name eco4_macro_net_$eco_count
-        puts $eco_log "electrical round $round: $macro_buffer at $location ahead of [llength $names] SRAM pins of $net_name ([join $names {, }])"
-        incr eco_count
-        incr moved
-    }
-    foreach driver_name [dict keys $drivers] {
-        set driver [get_pins $driver_name]
-        set inst [get_cells -of_objects $driver]
-        set master [get_property $inst ref_name]
-        if {[string match RM_* $master] || [string match sg13g2_IOPad* $master]} continue
-        set stronger [stronger_cell $master]
-        if {$stronger ne ""} {
-            replace_cell $inst $stronger
-            puts $eco_log "electrical round $round: [get_full_name $inst] $master to $stronger"
-            incr eco_count
-            incr moved
-            continue
-        }
-        if {[dict exists $split_done $driver_name]} continue
-        dict set split_done $driver_name 1
-        set net [get_nets -of_objects $driver]
-        set location [pin_location $driver]
-        insert_buffer -net $net -buffer_cell $eco_split_buffer -location $location \
-            -buffer_name eco4_split_$eco_count -net_name eco4_split_net_$eco_count
-        puts $eco_log "electrical round $round: $eco_split_buffer on [get_full_name $net] at $location"
-        incr eco_count
-        incr moved
-    }
-    puts "$eco_to: electrical round $round, $moved moves"
-    if {$moved == 0} break
-}
 close $eco_log
 report_stage_slack "$eco_to: moved"
 

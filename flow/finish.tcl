@@ -1,14 +1,15 @@
-# Final database, extracted timing at the slow and fast corners
+# Final database, extracted timing at the slow, typical and fast corners, and
+# the electrical limits that the build fails on
 source flow/settings.tcl
+source flow/electrical.tcl
 set_thread_count $threads
 
-read_db [stage_file eco4]
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
+read_db [stage_file eco5]
+define_corners slow typ fast
+foreach corner {slow typ fast} {
+    foreach lib [corner_libs $corner] {
+        read_liberty -corner $corner $lib
+    }
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -33,6 +34,7 @@ write_spef $build/final/${design}_slow.spef
 adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef $build/final/${design}_fast.spef
 read_spef -corner slow $build/final/${design}_slow.spef
+read_spef -corner typ $build/final/$design.spef
 read_spef -corner fast $build/final/${design}_fast.spef
 
 # no net may leave a load unreached
@@ -49,3 +51,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_clock_skew > $reports/skew.rpt
 report_stage_slack final
 report_design_area
+
+# The slew and capacitance limits at every corner, judged as the last ECO
+# stage judges them (all modes' arcs, scan_en and bist_mode left free), on
+# this stage's extraction of the database that leaves it. A pin over a
+# limit fails the build: eco5 repairs what it reads, and nothing after its
+# moves repairs a pin.
+unset_case_analysis [get_ports {scan_en bist_mode}]
+electrical_guard final {slow typ fast} $reports
