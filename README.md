@@ -13,35 +13,26 @@ pads, from SystemVerilog by our own Yosys and OpenROAD Tcl flow under make.
 
 ![Routed chip](doc/layout_routed.png)
 
-The picture is the routed chip of taps-8, the last build (made by `scripts/layout_picture.tcl` on its final database and shrunk by
-make's recipe for `doc/layout_routed.png`; taps-7 gave the same picture at this size): banks 0 to 3 in the west column and 4 to 7 in
+The picture is the routed chip of taps-9, the last build (made by `scripts/layout_picture.tcl` on its final database and shrunk by
+make's recipe for `doc/layout_routed.png`): banks 0 to 3 in the west column and 4 to 7 in
 the east, facing in pairs across their channels, the message FIFO at the
 north of the spine. The placed design is in `doc/layout_placed.png`.
 
-**Status: not signed off.** The last whole sign-off run, signoff-40
-(`make signoff THREADS=12` on taps-6b at bcb6d66, `--record -j 12`, then
-the own checks), gave SIGNOFF OPEN on one tool item. The current build is
-taps-8, `make views THREADS=12` from an empty build folder at the stage
-inputs of 3a516a6, whose core ring has its TopMetal2 sides 5 um apart.
-taps-7 and every build before it ran those two 10 um sides 3 um apart over
-2,246 um along the south and north core edges, which breaks the kit's
-TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel
-run of more than 50 um). Neither sign-off's drc nor `make top-metal-drc`
-reported it, since the kit deck's own TM2.bR gives no marker between two
-wide lines; `make top-metal-drc` now runs TM2.bR over the flattened
-TopMetal2 itself as well. On taps-8's GDS it passes (no marker of the
-kit's TopVia1 to TopMetal2 tables or of its own TM2.bR pass). On taps-8,
-signoff-43 (`--only slack,clocks,electrical,routing -j 4`) passes slack
-and clocks, leaves routing open on its tool item, and **fails
-electrical**: one register output, `g_bank[6].captured_q[41]_reg/Q`,
-loads 301 fF against its 300 fF limit at the slow corner in every mode.
-That miss is open and has no pending row. Sign-off's drc and lvs and the
-own checks other than the top-metal DRC and the clock report were not run
-on taps-8. The
-figures below are from taps-8 and signoff-43 where a row names them, from
-taps-7, signoff-41 and signoff-42 (the build before, with the ring sides
-3 um apart) where a row names those, and otherwise from signoff-40 and
-taps-6b.
+**Status: not signed off.** The current build is taps-9, `make views
+THREADS=12` from an empty build folder at the stage inputs of 7f01e74. Its
+core ring has its TopMetal2 sides 5 um apart (TM2.bR), and its last ECO
+stage (eco5) judges and repairs the slew and capacitance limits at the
+slow, typical and fast corners on the extraction of the routed layout that
+the clock sink ECO (eco4) leaves; the final stage judges them again on its
+own extraction and fails the build on a pin over one. On taps-9, signoff-44
+(`--only electrical,slack,clocks -j 4`) passes electrical (28 of 28 items),
+slack (57 of 57) and clocks (21 of 21). The whole sign-off run on taps-9 is
+not recorded here: `make signoff THREADS=12` on it had not ended when
+this was written, so sign-off's drc and lvs and the own checks other than
+those named below have no result on taps-9. The last sign-off drc and lvs
+passes are on taps-7 (signoff-42), whose ring broke TM2.bR. The figures
+below are from taps-9 and signoff-44 where a row names them, and otherwise
+from the earlier build or run that the row names.
 
 **RTL freeze** was declared at commit 5d1f206. Two changes since, each with
 its reason in its commit: 34f0e67 (`mbist` leaves a cycle without access
@@ -54,39 +45,38 @@ assertions are disabled during a core reset).
 ## Targets
 
 Figures come from the run named beside them (runs are listed in
-`runs/README.rst`). taps-8 is `make views THREADS=12` at the stage inputs
-of 3a516a6 from an empty build folder (the core ring's TopMetal2 sides 5 um
-apart); signoff-43 (slack, clocks, electrical, routing) is the sign-off run
-on it. taps-7 is the build before it (470d04b, the ring sides 3 um apart),
-with signoff-41 (slack, clocks, electrical, routing) and signoff-42 (drc,
-lvs), and the own-check figures of taps-7 come from its final database;
-they were not run again on taps-8. taps-6b is the build before taps-7 and
-signoff-40 its whole `make signoff` run, recorded in `runs/signoff.csv`;
-checks that were not run on taps-7 or taps-8 name signoff-40. The bench, coverage and
-mutant figures are from signoff-40 and from the current commit in CI.
+`runs/README.rst`). taps-9 is the current build, `make views THREADS=12`
+from an empty build folder at the stage inputs of 7f01e74, and signoff-44
+(electrical, slack, clocks) a sign-off run on it; the own checks named
+taps-9 ran on its final database in `make own-checks`. taps-7 (470d04b, the
+core ring's sides 3 um apart) is an earlier build, with signoff-41 and
+signoff-42 (drc, lvs) and its own-check figures. taps-6b is the build
+before taps-7 and signoff-40 its whole `make signoff` run, recorded in
+`runs/signoff.csv`. The bench, coverage and mutant figures are from
+signoff-40 and from the current commit in CI.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | 16 packets per 4,096-sample step, sustained | 16 (lowest over 5 measured steps); the bench check passes (12 runs) | signoff-32, run test=workload; signoff-40 |
-| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | +0.041 ns in func and mbist at the slow corner (the core reset synchronizer to the mbist clock gate's enable), passes (57 of 57 items) on taps-8; +0.041 ns in the flow's final stage; +0.039 ns on taps-7 in signoff-41 | signoff-43, taps-8; signoff-41, taps-7 |
-| timing, hold | 50 ps uncertainty, every corner and mode | +0.005 ns in scan_shift at the fast corner (the ADC pad register to `adc_capture`'s capture register), passes in every mode and corner on taps-8; +0.044 ns in func in the flow's final stage; +0.024 ns on taps-7 | signoff-43, taps-8; signoff-41, taps-7 |
+| timing, setup | 1.08 V 125 C, 5% OCV, 0.26 ns uncertainty, every mode | +0.041 ns in func and mbist at the slow corner (the core reset synchronizer to the mbist clock gate's enable), passes (57 of 57 items) on taps-9; +0.041 ns in the flow's final stage | signoff-44, taps-9 |
+| timing, hold | 50 ps uncertainty, every corner and mode | +0.005 ns in scan_shift at the fast corner (the ADC pad register to `adc_capture`'s capture register), passes in every mode and corner on taps-9; +0.044 ns in func in the flow's final stage | signoff-44, taps-9 |
 | port budgets | ADC 58 ns, host 16 ns in and out, 10 pF | from the clock pad's edge; sign-off's sdc check passes | signoff-40 |
-| electrical | Liberty slew, capacitance, fanout 8 | **fails on taps-8** (25 of 28 items): `g_bank[6].captured_q[41]_reg/Q` loads 301 fF against 300 fF at the slow corner in func, scan_shift and mbist, a miss with no pending row; passed at every corner and mode on taps-7 (28 of 28) | signoff-43, taps-8; signoff-41, taps-7 |
-| clock-pin slew | 150 ps at the typical corner | sign-off's clocks check passes (21 of 21 items) | signoff-43, signoff-41, signoff-40 |
-| clock insertion delay | at most 3.5 ns from the pad | slow 2.811 to 3.387 ns from the pad pin (3.095 to 3.670 ns from the clock's ideal edge), fast 1.201 to 1.457 ns, extracted (`make clock-report`), passes; slow 2.756 to 3.298 ns on taps-7 | taps-8, taps-7 |
-| clock skew | at most 0.6 ns | 0.575 ns slow, 0.256 ns fast, extracted (`make clock-report`), passes, after eco4's 372 delay buffers ahead of 173 early sinks; 0.542 and 0.236 ns on taps-7; taps-6 failed at 1.297 ns slow from one register, which the eco4 stage delayed by nine buffers | taps-8, taps-7, taps-6 |
+| electrical | Liberty slew, capacitance, fanout 8 | passes at every corner and mode (28 of 28 items) on taps-9; the flow's final stage reads no pin over a slew or capacitance limit at the slow, typical or fast corner of its extraction, and fails the build on one | signoff-44, taps-9 |
+| clock-pin slew | 150 ps at the typical corner | sign-off's clocks check passes (21 of 21 items) | signoff-44, taps-9 |
+| clock insertion delay | at most 3.5 ns from the pad | slow 2.811 to 3.387 ns from the pad pin, fast 1.201 to 1.457 ns, extracted (`make clock-report`), passes | taps-9 |
+| clock skew | at most 0.6 ns | 0.575 ns slow, 0.256 ns fast, extracted (`make clock-report`), passes, after eco4's 372 delay buffers ahead of 173 early sinks; taps-6 failed at 1.297 ns slow from one register, which the eco4 stage delayed by nine buffers | taps-9, taps-6 |
 | modes | func, scan_shift, mbist | an SDC each, all three timed by sign-off | signoff-40 |
 | clock-domain crossings | every crossing synchronized or listed with its reason | passes (12 of 12 items), with the configuration FIFO's top read-pointer bit, which synthesis merges with its Gray bit ahead of the synchronizer, listed with the Gray bits | signoff-40 |
 | die | rectangular, aspect within 1.2:1, 68 pads | 2,936.16 x 2,831.22 um, aspect 1.04, 68 pads | taps-6b |
-| core utilization | 53% | 58.6% cells and SRAMs over the core (fails), 44.6% cells outside the SRAM keep-outs (`make utilization`); 58.6% in taps-6b and taps-6, 58.7% in taps-5, 59.6% in taps-4 | taps-7, taps-6b |
-| routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | no signal or clock wire above Metal5 (`make signal-layers`); the ports are the 68 bond pads on TopMetal2 | taps-7, signoff-41, signoff-40 |
+| core utilization | 53% | 58.7% cells and SRAMs over the core (fails), 44.8% cells outside the SRAM keep-outs, 82,469 standard cells (`make utilization`); 58.6% in taps-7, taps-6b and taps-6 | taps-9, taps-7 |
+| routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | no signal or clock wire above Metal5 (`make signal-layers`); the ports are the 68 bond pads on TopMetal2 | taps-9, signoff-41, signoff-40 |
 | core supply pads | six VDD and six VSS over all edges | 6 and 6 | taps-6b |
 | static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | `make ir-125` at 1.25 times (17.986 mW): VDD 0.327%, VSS 0.196%, passes; sign-off's ir check passes at full load | taps-7; signoff-40 |
 | idle power | standard cells within 16% of full load | 49.7% on the final netlist, extracted (`make power-final`: 4.903 of 9.864 mW, the clock network 2.466 mW at idle), fails; 49.7% in taps-6b, taps-6 and taps-5, 49.3% in taps-4 | taps-7 |
 | quarter-load power | core with SRAMs within 40% of full load | 81.6% on the final netlist, extracted (11.636 of 14.254 mW, core with SRAMs), fails; 81.6% in taps-6b and taps-6, 81.3% in taps-5, 81.8% in taps-4 | taps-7 |
 | BIST power | each BIST run below full-load power | banks 75.6% to 78.4% of full load (14.254 mW), FIFO 46.2% and 46.3% at its ports (`make power-bist`), passes; BIST passes on the final netlist (`make bist-final`) | taps-7, taps-6b |
 | DRC and LVS | clean | `make top-metal-drc` (the kit's TopVia1 to TopMetal2 tables with the pad cells' layouts, and its own TM2.bR pass over the flattened TopMetal2) passes on taps-8's GDS; taps-7's GDS broke TM2.bR at the core ring's two TopMetal2 sides, which neither sign-off's drc nor the kit's own TM2.bR marked. Sign-off's drc and lvs were not run on taps-8. On taps-7, sign-off's drc passed (the kit's main and extra rule decks and density, 4,773 s; 781 markers of the recommended pad exit rule inside the bond pad and I/O cell black boxes not counted) and LVS passed (24 of 24 items). taps-6b passed sign-off's drc too (7,962 s) but broke TV2.a and TV2.b inside the six VDD pad cells, which sign-off does not read: DRC inside the pad cells is open as a tool item | taps-8; signoff-42, taps-7; signoff-40 |
-| cells | about 32,000 (ceiling 64,000) | 61,165 after synthesis without ABC's buffers, with `LANES` = 4 (`make cell-count`); sign-off's size check passes; 82,095 after the ECO stages | signoff-40, taps-7, taps-6b |
+| cells | about 32,000 (ceiling 64,000) | 61,165 after synthesis without ABC's buffers, with `LANES` = 4 (`make cell-count`); sign-off's size check passes; 82,469 after the ECO stages | signoff-40, taps-9 |
 | coverage | 90% of lines and branches | the coverage check passes | signoff-40, CI |
 | mutants | 26 of 30, 14 of 20 in control logic | the mutants check passes; survivors in `runs/mutants.rst` | signoff-40, CI |
 
@@ -102,20 +92,19 @@ since); the chip testbench, whose twelve runs pass, among them the host
 reset swept over a configuration write, the core reset inside a cancel
 sweep and a step begun with the receiver disabled; coverage and mutants;
 the constraints of the three modes, whose pad budgets sign-off accepts; the
-flow at 8631971 from an empty build folder
-through synthesis, placement, the clock tree with its bank-column taps,
-global and detailed routing with antenna repair and fillers, the clock ECO
-with its root buffers at the pad, the routed ECO stages, the final
-database, views and GDS with seal ring and our own fill (taps-6), and the
-last ECO stage on it at b5938f0 (taps-6b), taps-7 with the pad cells' TopVia2 mended at the power grid stage, and taps-8 with the core ring's TopMetal2 sides 5 um apart. In signoff-40 on taps-6b: lock,
+flow from an empty build folder through synthesis, placement, the clock
+tree with its bank-column taps, global and detailed routing with antenna
+repair and fillers, the clock ECO with its root buffers at the pad, three
+timing ECO passes, the clock sink ECO, the electrical ECO on its
+extraction, the final database with its slew and capacitance guard, views
+and GDS with seal ring and our own fill (taps-9 at 7f01e74). On taps-9:
+electrical, slack and clocks pass in signoff-44; insertion delay and skew
+at both corners, scan flush, four-state reset and the signal layers pass
+(`make own-checks`). In signoff-40 on taps-6b, the whole sign-off run: lock,
 design, size, placement, structure, bench, antenna, grid, coverage,
 crossings, equiv, macros, parasitics, electrical, slack, corners, clocks,
 exceptions, sdc, constrained, gatesim, mutants, power, ir, rtl, lvs, drc
-and goals pass; in signoff-41 and signoff-42 on taps-7, slack, clocks, electrical, drc and lvs pass and routing stays open on its tool item. On the final databases of taps-6b and taps-7: insertion delay and skew at
-both corners, scan flush, four-state reset, BIST on the final netlist, BIST
-power, IR drop at 1.25 times full load and the signal layers pass, and the top-metal DRC passes on taps-7. On taps-8, slack and clocks pass in signoff-43, insertion delay and skew pass at both corners (`make clock-report`), and the top-metal DRC passes, with its own TM2.bR pass (`make top-metal-drc` on the final GDS, 283 TopMetal2 polygons).
-
-Open without a pending row (a miss): sign-off's electrical check on taps-8, where one register output (`u_core/u_bank_array/g_bank[6].captured_q[41]_reg/Q`) loads 301 fF against its 300 fF limit at the slow corner in all three modes (signoff-43). The ECO stages read the same corner and left it; no stage was run on it after signoff-43.
+and goals pass, and routing is open on its tool item.
 
 Open, each with its row in `signoff/pending`:
 
@@ -142,14 +131,14 @@ Open, each with its row in `signoff/pending`:
   taps-4's figures a detection round costs 2.3 groups of standard-cell
   energy, and the idle target needs the always-clocked part and one round
   together at a fifth of today's, which this architecture does not give;
-- utilization above the 53% that the core was sized for (58.6%);
+- utilization above the 53% that the core was sized for (58.7% on taps-9);
 - a weak burst just before a step boundary that a stronger burst of the
   next step overlaps can be lost; the specification lists this under its
   known limitations.
 
 Known weaknesses: setup and hold pass with thin margins (sign-off on
-taps-8: setup +0.041 ns at the slow corner, hold +0.005 ns in `scan_shift`
-at the fast corner; +0.039 and +0.024 ns on taps-7). The bench's twelve runs took 39.4 s together in one measured run
+taps-9: setup +0.041 ns at the slow corner, hold +0.005 ns in `scan_shift`
+at the fast corner). The bench's twelve runs took 39.4 s together in one measured run
 alone on the machine, and 45 s in signoff-40 beside the own checks' power
 runs, against the sign-off command's aim of 40 s. After a host reset, a
 write that the core executed can lose its answer with the message FIFO (12
@@ -157,9 +146,13 @@ of the 80 swept resets), which the interface allows. The tree stage can
 still give a lone register a bank-column tap of its own with no tree below
 it (taps-6's `g_bank[1].din_q[0]`); the eco4 stage raises any such sink
 that ends beyond the skew limit with delay buffers, here nine in series.
-The ECO stages read no slew violation at the fast corner where sign-off
-read four in signoff-38; the typical corner named the same pins, and
-signoff-40 passes at every corner.
+The flow's electrical guard (the final stage, and eco5's judgement) leaves
+out every pin of the pad cells, which is wider than sign-off's exemption of
+the 12 board-facing pad pins: a core-side pad pin over a limit would pass
+the flow and fail sign-off's electrical check. The final stage's own report
+also lists 28 nets over a fanout of 8, counting antenna diodes as loads,
+where sign-off, which counts diodes as capacitance and not as fanout,
+passes every fanout item.
 
 ## Using it
 
@@ -171,7 +164,7 @@ KLayout, Python 3 with NumPy, GNU make, and the IHP SG13G2 PDK in
     make synth             # synthesis and the cell count per unit
     make place             # floorplan, pads, macros, scan, power grid, placement
     make check-floorplan   # the placed design against its floorplan and scan targets
-    make finish            # clock tree, routing, the routed ECO stages (clock, three timing passes, eco4) and the final database
+    make finish            # clock tree, routing, the routed ECO stages (clock, three timing passes, clock sinks, electrical limits) and the final database, which fails on a pin over a slew or capacitance limit
     make power             # idle, quarter and full-load power from the bench's activity
     make ci                # the landing checks (the test command)
     make signoff           # the whole flow, the sign-off run (recorded in runs/signoff.csv) and the own checks
