@@ -27,12 +27,16 @@ the clock sink ECO (eco4) leaves; the final stage judges them again on its
 own extraction and fails the build on a pin over one. On taps-9, signoff-44
 (`--only electrical,slack,clocks -j 4`) passes electrical (28 of 28 items),
 slack (57 of 57) and clocks (21 of 21). The whole sign-off run on taps-9 is
-not recorded here: `make signoff THREADS=12` on it had not ended when
-this was written, so sign-off's drc and lvs and the own checks other than
-those named below have no result on taps-9. The last sign-off drc and lvs
-passes are on taps-7 (signoff-42), whose ring broke TM2.bR. The figures
-below are from taps-9 and signoff-44 where a row names them, and otherwise
-from the earlier build or run that the row names.
+not complete: `make signoff THREADS=12` on taps-9 (from 09:13, at
+f4bc025's stage inputs) had passed 26 checks, among them lvs (24 of 24
+items) and electrical (28 of 28), with routing open on its tool item, and
+its drc was still running when this was written, so sign-off's drc has no
+result on taps-9 (the last sign-off drc pass is on taps-7, signoff-42,
+whose ring broke TM2.bR). `make top-metal-drc` passes on taps-9's GDS,
+with its own TM2.bR pass. The own checks on taps-9 (`make own-checks`)
+pass, or are open on their pending rows (utilization, power ratios). The
+figures below are from taps-9 where a row names it, and otherwise from the
+earlier build or run that the row names.
 
 **RTL freeze** was declared at commit 5d1f206. Two changes since, each with
 its reason in its commit: 34f0e67 (`mbist` leaves a cycle without access
@@ -46,9 +50,10 @@ assertions are disabled during a core reset).
 
 Figures come from the run named beside them (runs are listed in
 `runs/README.rst`). taps-9 is the current build, `make views THREADS=12`
-from an empty build folder at the stage inputs of 7f01e74, and signoff-44
-(electrical, slack, clocks) a sign-off run on it; the own checks named
-taps-9 ran on its final database in `make own-checks`. taps-7 (470d04b, the
+from an empty build folder at the stage inputs of 7f01e74, signoff-44
+(electrical, slack, clocks) a sign-off run on it, and signoff-45 its
+`make signoff` run, whose drc had not ended; the own checks named taps-9
+ran on its final database in `make own-checks`. taps-7 (470d04b, the
 core ring's sides 3 um apart) is an earlier build, with signoff-41 and
 signoff-42 (drc, lvs) and its own-check figures. taps-6b is the build
 before taps-7 and signoff-40 its whole `make signoff` run, recorded in
@@ -71,11 +76,11 @@ signoff-40 and from the current commit in CI.
 | core utilization | 53% | 58.7% cells and SRAMs over the core (fails), 44.8% cells outside the SRAM keep-outs, 82,469 standard cells (`make utilization`); 58.6% in taps-7, taps-6b and taps-6 | taps-9, taps-7 |
 | routing layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | no signal or clock wire above Metal5 (`make signal-layers`); the ports are the 68 bond pads on TopMetal2 | taps-9, signoff-41, signoff-40 |
 | core supply pads | six VDD and six VSS over all edges | 6 and 6 | taps-6b |
-| static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | `make ir-125` at 1.25 times (17.986 mW): VDD 0.327%, VSS 0.196%, passes; sign-off's ir check passes at full load | taps-7; signoff-40 |
-| idle power | standard cells within 16% of full load | 49.7% on the final netlist, extracted (`make power-final`: 4.903 of 9.864 mW, the clock network 2.466 mW at idle), fails; 49.7% in taps-6b, taps-6 and taps-5, 49.3% in taps-4 | taps-7 |
-| quarter-load power | core with SRAMs within 40% of full load | 81.6% on the final netlist, extracted (11.636 of 14.254 mW, core with SRAMs), fails; 81.6% in taps-6b and taps-6, 81.3% in taps-5, 81.8% in taps-4 | taps-7 |
-| BIST power | each BIST run below full-load power | banks 75.6% to 78.4% of full load (14.254 mW), FIFO 46.2% and 46.3% at its ports (`make power-bist`), passes; BIST passes on the final netlist (`make bist-final`) | taps-7, taps-6b |
-| DRC and LVS | clean | `make top-metal-drc` (the kit's TopVia1 to TopMetal2 tables with the pad cells' layouts, and its own TM2.bR pass over the flattened TopMetal2) passes on taps-8's GDS; taps-7's GDS broke TM2.bR at the core ring's two TopMetal2 sides, which neither sign-off's drc nor the kit's own TM2.bR marked. Sign-off's drc and lvs were not run on taps-8. On taps-7, sign-off's drc passed (the kit's main and extra rule decks and density, 4,773 s; 781 markers of the recommended pad exit rule inside the bond pad and I/O cell black boxes not counted) and LVS passed (24 of 24 items). taps-6b passed sign-off's drc too (7,962 s) but broke TV2.a and TV2.b inside the six VDD pad cells, which sign-off does not read: DRC inside the pad cells is open as a tool item | taps-8; signoff-42, taps-7; signoff-40 |
+| static IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | `make ir-125` at 1.25 times (18.140 mW): VDD 0.330%, VSS 0.198%, passes; sign-off's ir check passes at full load | taps-9; signoff-45 |
+| idle power | standard cells within 16% of full load | 49.6% on the final netlist, extracted (`make power-final`: 4.952 of 9.987 mW, the clock network 2.518 mW at idle), fails; 49.7% on taps-7 and taps-6b | taps-9 |
+| quarter-load power | core with SRAMs within 40% of full load | 81.5% on the final netlist, extracted (11.719 of 14.378 mW, core with SRAMs), fails; 81.6% on taps-7 and taps-6b | taps-9 |
+| BIST power | each BIST run below full-load power | banks 75.5% to 79.9% of full load (14.378 mW), FIFO 46.5% at each port (`make power-bist`), passes; BIST passes on the final netlist (`make bist-final`) | taps-9 |
+| DRC and LVS | clean | sign-off's lvs passes (24 of 24 items) on taps-9; sign-off's drc on taps-9 had not ended when this was written and has no result. `make top-metal-drc` (the kit's TopVia1 to TopMetal2 tables with the pad cells' layouts, and its own TM2.bR pass over the flattened TopMetal2) passes on taps-9's GDS (283 TopMetal2 polygons, no marker). On taps-7 sign-off's drc passed (4,773 s), but taps-7's core ring broke TM2.bR, which neither sign-off's drc nor the kit deck's TM2.bR marked. DRC inside the pad cells is open as a tool item | signoff-45, taps-9; signoff-42, taps-7 |
 | cells | about 32,000 (ceiling 64,000) | 61,165 after synthesis without ABC's buffers, with `LANES` = 4 (`make cell-count`); sign-off's size check passes; 82,469 after the ECO stages | signoff-40, taps-9 |
 | coverage | 90% of lines and branches | the coverage check passes | signoff-40, CI |
 | mutants | 26 of 30, 14 of 20 in control logic | the mutants check passes; survivors in `runs/mutants.rst` | signoff-40, CI |
@@ -100,7 +105,9 @@ extraction, the final database with its slew and capacitance guard, views
 and GDS with seal ring and our own fill (taps-9 at 7f01e74). On taps-9:
 electrical, slack and clocks pass in signoff-44; insertion delay and skew
 at both corners, scan flush, four-state reset and the signal layers pass
-(`make own-checks`). In signoff-40 on taps-6b, the whole sign-off run: lock,
+(`make own-checks`), as do BIST on the final netlist, BIST power, IR drop at
+1.25 times full load and the top-metal DRC; in signoff-45 every check that
+had ended passes except routing (its tool item), lvs among them. In signoff-40 on taps-6b, the whole sign-off run: lock,
 design, size, placement, structure, bench, antenna, grid, coverage,
 crossings, equiv, macros, parasitics, electrical, slack, corners, clocks,
 exceptions, sdc, constrained, gatesim, mutants, power, ir, rtl, lvs, drc
@@ -118,12 +125,11 @@ Open, each with its row in `signoff/pending`:
   cuts (TV2.a and TV2.b). `make top-metal-drc` runs the kit's TopVia1 to
   TopMetal2 tables on the GDS with the cells' layouts and stands in, in CI
   on the placed design (`ci-top-metal`, with a bad input that must fail) and
-  among the own checks on the final GDS, where it passes on taps-7 and
-  taps-8. It also runs TM2.bR itself over the flattened TopMetal2, since
+  among the own checks on the final GDS, where it passes on taps-9. It also runs TM2.bR itself over the flattened TopMetal2, since
   the kit deck's TM2.bR gives no marker between two wide lines (CI's bad
   input moves the ring sides back to 3 um apart, and seven small cases in
   `tests/cases/top_metal` sit on either side of the rule's limits);
-- the power ratios, which still miss by far (49.7% and 81.6% in taps-7 and taps-6b);
+- the power ratios, which still miss by far (49.6% and 81.5% on taps-9);
   `runs/power_estimate.rst` gives the causes by unit and on the final
   netlist. Tree-stage probes of the leaf buffers, of the ungated registers
   gathered at the clock root and of three detector histories written in
