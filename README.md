@@ -27,14 +27,13 @@ the clock sink ECO (eco4) leaves; the final stage judges them again on its
 own extraction and fails the build on a pin over one. On taps-9, signoff-44
 (`--only electrical,slack,clocks -j 4`) passes electrical (28 of 28 items),
 slack (57 of 57) and clocks (21 of 21). The whole sign-off run on taps-9 is
-not complete: `make signoff THREADS=12` on taps-9 (from 09:13, at
-f4bc025's stage inputs) had passed 26 checks, among them lvs (24 of 24
-items) and electrical (28 of 28), with routing open on its tool item, and
-its drc was still running when this was written, so sign-off's drc has no
-result on taps-9 (the last sign-off drc pass is on taps-7, signoff-42,
-whose ring broke TM2.bR). `make top-metal-drc` passes on taps-9's GDS,
-with its own TM2.bR pass. The own checks on taps-9 (`make own-checks`)
-pass, or are open on their pending rows (utilization, power ratios). The
+SIGNOFF OPEN: `make signoff THREADS=12` on taps-9 (signoff-45, 09:13 to
+11:45, at f4bc025's stage inputs) passed 29 checks, among them drc (8,910
+s; 781 markers of the recommended pad exit rule inside the bond pad and
+I/O cell black boxes not counted), lvs (24 of 24 items) and electrical (28
+of 28), with routing open on its tool item alone, and ended with status 0:
+the own checks pass or are open on their pending rows (utilization, power
+ratios), and `make top-metal-drc` passes with its own TM2.bR pass. The
 figures below are from taps-9 where a row names it, and otherwise from the
 earlier build or run that the row names.
 
@@ -52,7 +51,7 @@ Figures come from the run named beside them (runs are listed in
 `runs/README.rst`). taps-9 is the current build, `make views THREADS=12`
 from an empty build folder at the stage inputs of 7f01e74, signoff-44
 (electrical, slack, clocks) a sign-off run on it, and signoff-45 its
-`make signoff` run, whose drc had not ended; the own checks named taps-9
+whole `make signoff` run, recorded in `runs/signoff.csv`; the own checks named taps-9
 ran on its final database in `make own-checks`. taps-7 (470d04b, the
 core ring's sides 3 um apart) is an earlier build, with signoff-41 and
 signoff-42 (drc, lvs) and its own-check figures. taps-6b is the build
@@ -80,7 +79,7 @@ signoff-40 and from the current commit in CI.
 | idle power | standard cells within 16% of full load | 49.6% on the final netlist, extracted (`make power-final`: 4.952 of 9.987 mW, the clock network 2.518 mW at idle), fails; 49.7% on taps-7 and taps-6b | taps-9 |
 | quarter-load power | core with SRAMs within 40% of full load | 81.5% on the final netlist, extracted (11.719 of 14.378 mW, core with SRAMs), fails; 81.6% on taps-7 and taps-6b | taps-9 |
 | BIST power | each BIST run below full-load power | banks 75.5% to 79.9% of full load (14.378 mW), FIFO 46.5% at each port (`make power-bist`), passes; BIST passes on the final netlist (`make bist-final`) | taps-9 |
-| DRC and LVS | clean | sign-off's lvs passes (24 of 24 items) on taps-9; sign-off's drc on taps-9 had not ended when this was written and has no result. `make top-metal-drc` (the kit's TopVia1 to TopMetal2 tables with the pad cells' layouts, and its own TM2.bR pass over the flattened TopMetal2) passes on taps-9's GDS (283 TopMetal2 polygons, no marker). On taps-7 sign-off's drc passed (4,773 s), but taps-7's core ring broke TM2.bR, which neither sign-off's drc nor the kit deck's TM2.bR marked. DRC inside the pad cells is open as a tool item | signoff-45, taps-9; signoff-42, taps-7 |
+| DRC and LVS | clean | sign-off's drc (8,910 s) and lvs (24 of 24 items) pass on taps-9. `make top-metal-drc` (the kit's TopVia1 to TopMetal2 tables with the pad cells' layouts, and its own TM2.bR pass over the flattened TopMetal2) passes on taps-9's GDS (283 TopMetal2 polygons, no marker). On taps-7 sign-off's drc passed (4,773 s), but taps-7's core ring broke TM2.bR, which neither sign-off's drc nor the kit deck's TM2.bR marked. DRC inside the pad cells is open as a tool item | signoff-45, taps-9; signoff-42, taps-7 |
 | cells | about 32,000 (ceiling 64,000) | 61,165 after synthesis without ABC's buffers, with `LANES` = 4 (`make cell-count`); sign-off's size check passes; 82,469 after the ECO stages | signoff-40, taps-9 |
 | coverage | 90% of lines and branches | the coverage check passes | signoff-40, CI |
 | mutants | 26 of 30, 14 of 20 in control logic | the mutants check passes; survivors in `runs/mutants.rst` | signoff-40, CI |
@@ -106,8 +105,8 @@ and GDS with seal ring and our own fill (taps-9 at 7f01e74). On taps-9:
 electrical, slack and clocks pass in signoff-44; insertion delay and skew
 at both corners, scan flush, four-state reset and the signal layers pass
 (`make own-checks`), as do BIST on the final netlist, BIST power, IR drop at
-1.25 times full load and the top-metal DRC; in signoff-45 every check that
-had ended passes except routing (its tool item), lvs among them. In signoff-40 on taps-6b, the whole sign-off run: lock,
+1.25 times full load and the top-metal DRC; in signoff-45 every check
+passes except routing (its tool item), drc and lvs among them. In signoff-40 on taps-6b, the whole sign-off run: lock,
 design, size, placement, structure, bench, antenna, grid, coverage,
 crossings, equiv, macros, parasitics, electrical, slack, corners, clocks,
 exceptions, sdc, constrained, gatesim, mutants, power, ir, rtl, lvs, drc
